@@ -103,17 +103,13 @@ module basslet_demap_lane (
     stage2_mant <= stage1_mant;
   end
 
-  // Three times mant, the level of a limited M_s, and the metric bits that the floor of M_s keeps
-  logic [9:0] mant_triple;
+  // The level of a limited M_s
   logic [6:0] saturated_top;
   logic [3:0] saturated_level;
-  logic [6:0] keep;
   logic [2:0] used_bits [2];
 
-  assign mant_triple = 10'(stage2_mant) + 10'({stage2_mant, 1'b0});
   assign saturated_top = 7'(((19'(stage2_mant) << 10) - 19'(stage2_mant) + 19'd2048) >> 12);
   assign saturated_level = (saturated_top[6:4] != 3'd0) ? 4'd15 : saturated_top[3:0];
-  assign keep = (stage2_exp < 4'd8) ? 7'(7'h7F << (4'd8 - stage2_exp)) : 7'h7F;
 
   // Stage 3 holds the products, so the rounding and limits fall in stage 4
   logic [3:0] stage3_exp;
@@ -130,6 +126,16 @@ module basslet_demap_lane (
     logic [5:0]           offset_low;
     logic [5:0]           offset_high;
     logic [POSITIONS-1:0] low;
+    logic [7:0]           mant_copy;
+    logic [9:0]           mant_triple;
+
+    // Each axis has its own copy of mant and three times mant, so that the
+    // multipliers of one axis load only that copy. The keep attribute stops
+    // synthesis from merging the copies back into one register.
+    (* keep *) always_ff @(posedge stage_clk[1]) begin
+      mant_copy <= stage1_mant;
+      mant_triple <= 10'(stage1_mant) + 10'({stage1_mant, 1'b0});
+    end
 
     assign offset_low = {1'b0, stage1_scaled[a][4:0]};
     assign offset_high = 6'd32 - offset_low;
@@ -151,6 +157,12 @@ module basslet_demap_lane (
       logic [PRODUCT-1:0]  product;
       logic [PRODUCT-1:0]  stage3_product;
       logic [3:0]          scaled_level;
+      logic [3:0]          exp_copy;
+
+      // Each position has its own copy of exp for its shifter (kept, as above)
+      (* keep *) always_ff @(posedge stage_clk[1]) begin
+        exp_copy <= stage1_exp;
+      end
 
       // Metric
       assign offset = low[j] ? offset_low : offset_high;
@@ -175,8 +187,8 @@ module basslet_demap_lane (
         for (int d = 0; d < DIGITS; d++) begin
           case (operand[2*d +: 2])
             2'd0: partial[d] = '0;
-            2'd1: partial[d] = 10'(stage2_mant);
-            2'd2: partial[d] = 10'({stage2_mant, 1'b0});
+            2'd1: partial[d] = 10'(mant_copy);
+            2'd2: partial[d] = 10'({mant_copy, 1'b0});
             default: partial[d] = mant_triple;
           endcase
           product = product + (PRODUCT'(partial[d]) << (2 * d));
@@ -195,9 +207,12 @@ module basslet_demap_lane (
         logic [PRODUCT+6:0]  rounded;
         logic                rounded_high;
         logic [3:0]          rounded_level;
+        logic [6:0]          keep;
 
+        // The metric bits that the floor of M_s keeps
+        assign keep = (exp_copy < 4'd8) ? 7'(7'h7F << (4'd8 - exp_copy)) : 7'h7F;
         assign operand = (2*DIGITS)'(stage2_metric & keep[W-1:0]);
-        assign over = ((32'(stage2_metric) << stage2_exp) >> 18) != 32'd0;
+        assign over = ((32'(stage2_metric) << exp_copy) >> 18) != 32'd0;
 
         always_ff @(posedge stage_clk[2]) begin
           stage3_over <= over;
@@ -222,7 +237,7 @@ module basslet_demap_lane (
         logic [W+14:0] shifted;
         logic [6:0]    rounded_top;
 
-        assign shifted = (W+15)'(stage2_metric) << stage2_exp;
+        assign shifted = (W+15)'(stage2_metric) << exp_copy;
         assign operand = ((shifted >> 18) != '0) ? 10'd1023 : shifted[17:8];
         assign rounded_top = 7'((19'(stage3_product) + 19'd2048) >> 12);
         assign scaled_level = (rounded_top[6:4] != 3'd0) ? 4'd15 : rounded_top[3:0];
