@@ -59,7 +59,7 @@ close $channel
 set report [open $out/chains.rpt w]
 dict for {index flops} $expected {
   set traced {}
-  set net [[$block findBTerm "scan_out\\\[$index\\\]"] getNet]
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   while {[set flop [register_driving $net]] ne ""} {
     set traced [linsert $traced 0 [string map {\\ ""} [$flop getName]]]
     set net [[$flop findITerm $scan_data_pin] getNet]
@@ -71,7 +71,7 @@ dict for {index flops} $expected {
     set driver [port_driving [[$inst findITerm $scan_enable_pin] getNet]]
     expr {$driver eq "" ? "none" : [$driver getName]}
   }]]
-  set verdict [expr {$traced eq $flops && $source ne "" && [$source getName] eq "scan_in\\\[$index\\\]" && $enable eq [list $scan_enable_port] ? "ok" : "DIFFERS"}]
+  set verdict [expr {$traced eq $flops && $source ne "" && [$source getName] eq "scan_in\[$index\]" && $enable eq [list $scan_enable_port] ? "ok" : "DIFFERS"}]
   puts $report [format "chain %d: %d flops traced, %d defined, scan enable %s: %s" $index [llength $traced] [llength $flops] $enable $verdict]
   if {$verdict ne "ok"} { utl::error FLW 60 "scan chain $index in the layout differs from its definition" }
 }

@@ -164,8 +164,8 @@ proc detach_output {port} {
 set taps 0
 dict for {index entry} $chains {
   lassign $entry domain chain
-  set in_port "scan_in\\\[$index\\\]"
-  set out_port "scan_out\\\[$index\\\]"
+  set in_port "scan_in\[$index\]"
+  set out_port "scan_out\[$index\]"
   set head [new_net scan_chain${index}_in]
   place_at_port [port_buffer scan_in_buffer$index [port_net $in_port] $head] $in_port
   set previous $head
@@ -211,7 +211,7 @@ repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_
 # which repair_design skips, so the analysis is lifted while it runs.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose

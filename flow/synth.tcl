@@ -34,7 +34,6 @@ yosys opt
 # Logic
 yosys abc -liberty $cell_lib -D $clock_period_ps {*}$dont_use_flags
 yosys hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-yosys splitnets -ports
 yosys opt_clean -purge
 yosys insbuf -buf {*}$plain_buffer
 yosys check -assert
