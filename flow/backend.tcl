@@ -2,12 +2,6 @@
 
 # Every back-end stage
 set backend_threads 8
-# Wire resistance (kOhm/um) and capacitance (pF/um) for estimates before
-# extraction. The technology LEF's Metal3 gives about half the capacitance
-# that the kit's extraction rules find on the routed block, so these are the
-# values that the kit's flow correlates with its extraction.
-set signal_wire_rc {2.07259e-03 1.73072e-04}
-set clock_wire_rc {2.48603e-03 1.44812e-04}
 
 # Scan
 set scan_flop sg13g2_sdfrbpq_1
@@ -30,6 +24,11 @@ set cts_cluster_size 8
 set cts_max_fanout 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+# Clock pin slew at slow on estimates, and the buffer that splits a net over it
+set clock_slew_target 0.15
+set clock_slew_buffer sg13g2_buf_8
+# Sinks within this distance (um, Manhattan) share one such buffer
+set clock_slew_radius 40.0
 # The SRAM clock pins lead the mean register clock by this much at slow
 set sram_clock_lead {0.90 1.20}
 set sram_clock_target 1.05

@@ -145,6 +145,94 @@ set ::clock_tree_built 1
 read_sdc_strict constraints/func.sdc
 estimate_parasitics -placement
 
+# Clock pin slew
+# Sign-off holds clock pins to 150 ps at typical, and slow is about a fifth
+# slower. Wherever a net of the tree gives one of its sinks (a register, gate
+# or macro clock pin) more than the target at slow on estimates, its sinks are
+# grouped by distance and each group gets a buffer at its centroid, so that
+# the long wires end on buffer inputs and every sink hangs on a short wire.
+# Buffer loads stay where they are. The SRAM branch is left to the lead
+# adjustment below.
+proc clock_sinks {net} {
+  return [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [is_buffer [$iterm getInst]]} continue
+    set iterm
+  }]
+}
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [clock_sinks $net] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} continue
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Groups of sinks, each within $radius (dbu) of its first member
+proc sink_groups {sinks radius} {
+  set seeds {}
+  set groups {}
+  foreach iterm $sinks {
+    lassign [iterm_center $iterm] x y
+    set found -1
+    for {set g 0} {$g < [llength $seeds]} {incr g} {
+      lassign [lindex $seeds $g] sx sy
+      if {abs($x - $sx) + abs($y - $sy) <= $radius} { set found $g; break }
+    }
+    if {$found < 0} {
+      lappend seeds [list $x $y]
+      lappend groups [list $iterm]
+    } else {
+      lset groups $found [concat [lindex $groups $found] [list $iterm]]
+    }
+  }
+  return $groups
+}
+set slew_buffers 0
+set slew_radius [expr {round($clock_slew_radius * $dbu)}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set slow_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match sram_clock* [$net getName]]} continue
+    if {[net_driver $net] eq ""} continue
+    set slew [clock_net_slew $net]
+    if {$slew > $clock_slew_target} { lappend slow_nets [list $net $slew] }
+  }
+  puts [format "clock slew pass %d: %d nets over %.3f ns at slow" $pass [llength $slow_nets] $clock_slew_target]
+  if {[llength $slow_nets] == 0} break
+  foreach item $slow_nets {
+    lassign $item net slew
+    set groups [sink_groups [clock_sinks $net] $slew_radius]
+    foreach group $groups {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_slew_buffer] clkbuf_slew_$slew_buffers]
+      set branch [odb::dbNet_create $block clknet_slew_$slew_buffers]
+      $branch setSigType CLOCK
+      set xs {}
+      set ys {}
+      foreach iterm $group {
+        lassign [iterm_center $iterm] x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $buffer setPlacementStatus PLACED
+      incr slew_buffers
+    }
+    puts [format "  %s: %.3f ns at slow, sinks in %d groups" [$net getName] $slew [llength $groups]]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock slew buffers: $slew_buffers"
+
 # Clock lead
 proc register_mean {corner} { return [mean_clock_arrival clk $corner] }
 proc sram_arrival {sram corner} {
@@ -211,7 +299,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Timing repair at both corners
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 

@@ -109,7 +109,7 @@ set field [lmap value [list [[lindex $column 0] xMin] [tcl::mathfunc::min {*}[lm
   [[lindex $column 0] xMax] [tcl::mathfunc::max {*}[lmap box $column {$box yMax}]]] {expr {$value / double($dbu)}}]
 set_global_routing_region_adjustment $field -layer $trunk_layer -adjustment 1.0
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0.0 -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 

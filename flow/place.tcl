@@ -3,8 +3,8 @@ source flow/common.tcl
 
 read_stage pdn
 read_sdc_strict constraints/func.sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 set_dont_use $dont_use_cells
 
 # Port buffers, placed with the rest
@@ -13,9 +13,11 @@ buffer_ports -inputs -outputs
 # Global placement
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
-# Electrical repair
+# Reset trees, then electrical repair
+source flow/reset_tree.tcl
+build_reset_trees $reset_tree_buffer $reset_tree_fanout $reset_tree_min_loads
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 # Legal placement
 detailed_placement

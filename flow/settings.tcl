@@ -61,6 +61,20 @@ set strap_offset 30.0
 
 # Placement
 set place_density 0.60
+# Reset nets: a buffer tree of this fanout for each net with more loads, most of them clears
+set reset_tree_buffer sg13g2_buf_8
+set reset_tree_fanout 8
+set reset_tree_min_loads 64
+# Electrical repair keeps this much (percent) below the slew and capacitance
+# limits, since the routed wires come out longer than the estimates
+set repair_slew_margin 20
+set repair_cap_margin 20
+# Wire resistance (kOhm/um) and capacitance (pF/um) for estimates before
+# extraction. The technology LEF's Metal3 gives about half the capacitance
+# that the kit's extraction rules find on the routed block, so these are the
+# values that the kit's flow correlates with its extraction.
+set signal_wire_rc {2.07259e-03 1.73072e-04}
+set clock_wire_rc {2.48603e-03 1.44812e-04}
 
 # Global route
 # Metal2 to Metal5 keep 30% of their tracks for the detailed router

@@ -5,8 +5,8 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 read_stage $stage
 read_sdc_strict constraints/$mode.sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal4
+set_wire_rc -signal -resistance [lindex $signal_wire_rc 0] -capacitance [lindex $signal_wire_rc 1]
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 estimate_parasitics -placement
 
 set report build/$stage/timing_$mode.rpt
