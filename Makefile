@@ -15,7 +15,9 @@ OPENROAD_RUN = $(OPENROAD) -no_init -exit
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all setup synth floorplan pdn place grt scan cts route eco final picture check_floorplan check_floorplan_fault early ci-flow test cases clean FORCE
+# Stamps are kept, so that a stage reruns only when an input changes
+.SECONDARY:
+.PHONY: all setup synth floorplan pdn place grt scan cts route eco final picture check_floorplan check_floorplan_fault early ci-flow test signoff own-checks cases clean FORCE
 
 all: grt picture
 
@@ -159,6 +161,32 @@ early: build/place/$(DESIGN).odb
 
 # What CI runs of the flow
 ci-flow: place early check_floorplan check_floorplan_fault
+
+# Full sign-off of the final views, then the project's own checks of what the
+# signoff command does not measure. Every check runs; the target fails if any
+# of them fails. Not run by CI.
+signoff: final
+	@rc=0; \
+	signoff run signoff/$(DESIGN).toml --record || rc=1; \
+	$(MAKE) --no-print-directory own-checks || rc=1; \
+	exit $$rc
+
+OWN_CHECKS := \
+  "power feed points|python3 scripts/power_sources.py --check" \
+  "floorplan targets on the final layout|CHECK_DB=build/final/$(DESIGN).odb $(OPENROAD_RUN) scripts/check_floorplan.tcl" \
+  "scan shift through every chain|python3 scripts/scan_shift build/final/$(DESIGN).v --chains build/scan/chains.json" \
+  "four-state run of the final netlist|python3 scripts/four_state build/final/$(DESIGN).v --cells liberty" \
+  "tone-order latency|python3 scripts/latency" \
+  "TopMetal2 and SRAM clock lead|python3 scripts/check_layout" \
+  "grid electromigration|python3 scripts/em_check build/signoff/$(DESIGN)/ir"
+
+own-checks:
+	@mkdir -p build/own; failed=0; \
+	for item in $(OWN_CHECKS); do \
+	  name=$${item%%|*}; command=$${item#*|}; log=build/own/$$(echo "$$name" | tr ' ' '_').log; \
+	  if bash -c "$$command" > $$log 2>&1; then echo "PASS  $$name"; \
+	  else echo "FAIL  $$name (see $$log)"; tail -n 5 $$log; failed=1; fi; \
+	done; exit $$failed
 
 # Sources, bench and mutants, the test command of the README
 test:

@@ -1,4 +1,4 @@
-include = "signoff/basslet_deint.limits.toml"
+include = ["signoff/basslet_deint.limits.toml", "signoff/power.toml"]
 design = "design.json"
 
 [files]
@@ -23,11 +23,42 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins that go only into two-stage reset synchronizers"
 
+# Ring to core: a four-phase handshake. The request and acknowledge levels
+# cross through two-stage synchronizers; the payload in each direction is held
+# by its sender from before the level changes until the level returns, and is
+# captured only two cycles after the synchronized level changes (the
+# specification's section on the ring node and the bench's reset runs).
+[[crossing]]
+scheme = "synchroniser"
+from = ["req_reg", "ack_reg"]
+modes = ["func"]
+reason = "request and acknowledge levels of the ring handshake, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_write_reg", "req_address[*]_reg", "req_data[*]_reg", "req_seq_reg"]
+modes = ["func"]
+reason = "request payload, held by the ring half while req is high; the core half captures it two cycles after the synchronized req rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ack_seq_reg", "ack_error_reg", "ack_data[*]_reg"]
+modes = ["func"]
+reason = "response payload, held by the core half while ack is high; the ring half captures it when the synchronized ack rises"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout; the RTL only declares the ports"
+
+# In the functional mode the scan ports carry no data; they keep the core
+# ports' budget (the ring chain's ports the ring budget, which is wider)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # The functional ports keep their functional budgets in scan shift, where they carry no data;
 # the specification gives budgets only for the functional mode
