@@ -16,9 +16,10 @@ set dbu [$block getDbUnitsPerMicron]
 set out build/eco
 
 # Parasitics
-# Sign-off's own extraction when it has run, else that of the stage read. Either
-# is read from SPEF, since extraction in this session would drop the router's
-# patches from the wires that the detailed route below starts from.
+# Those of the stage read, or sign-off's own extraction of the same database
+# when ECO_SPEF names its folder (build/signoff/basslet_deint/parasitics).
+# Either is read from SPEF, since extraction in this session would drop the
+# router's patches from the wires that the detailed route below starts from.
 define_process_corner -ext_model_index 0 nominal
 proc extract_corners {folder} {
   extract_parasitics -ext_model_file $::extraction_rules
@@ -33,8 +34,8 @@ proc extract_corners {folder} {
   foreach corner {slow fast} { read_spef -corner $corner $folder/$::design.$corner.spef }
 }
 foreach corner {slow fast} {
-  set file build/signoff/$design/parasitics/$corner.spef
-  if {![file exists $file]} { set file build/$source_stage/$design.$corner.spef }
+  set file build/$source_stage/$design.$corner.spef
+  if {[info exists ::env(ECO_SPEF)]} { set file $::env(ECO_SPEF)/$corner.spef }
   read_spef -corner $corner $file
   puts "parasitics at $corner: $file"
 }
@@ -135,24 +136,30 @@ foreach net [$block getNets] {
   if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
   incr touched
 }
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, $touched nets touched"
+set added [expr {[llength [$block getInsts]] - [dict size $masters]}]
+puts "ECO: $added cells added, $touched nets touched"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 # Every signal net loses its wires and is routed again from its guides, the
 # trunk's included. With only the touched nets cleared, or all but the trunk,
 # the router stopped on pins of untouched flops that had no access point left
 # (DRT-1231).
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-}
-
+# With no edit at all, the routed wires stay as they are.
 set route_options [list -output_drc $out/drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1]
-repair_antennas $antenna_diode -iterations 1
-detailed_route {*}$route_options
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+if {$touched > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+  }
   repair_antennas $antenna_diode -iterations 1
   detailed_route {*}$route_options
+  for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas $antenna_diode -iterations 1
+    detailed_route {*}$route_options
+  }
+} else {
+  puts "ECO: nothing changed, the routing stands"
+  close [open $out/drc.rpt w]
 }
 check_antennas -report_file $out/antennas.rpt
 
