@@ -11,7 +11,7 @@ set_dont_use $dont_use_cells
 buffer_ports -inputs -outputs
 
 # Global placement
-global_placement -density $place_density -pad_left 1 -pad_right 1
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 
 # Reset trees, then electrical repair
 source flow/reset_tree.tcl
