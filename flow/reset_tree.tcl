@@ -58,9 +58,9 @@ proc build_reset_tree {net master limit prefix} {
 
 # Every signal net with more than $min_loads loads, most of them clear pins,
 # that a logic cell drives
-proc build_reset_trees {master limit min_loads} {
+proc find_reset_nets {min_loads} {
   set block [ord::get_db_block]
-  set index 0
+  set found {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     set loads 0
@@ -75,6 +75,15 @@ proc build_reset_trees {master limit min_loads} {
     # tie cell for each load in the scan stage instead.
     set driver [net_driver $net]
     if {$driver eq "" || [[[$driver getInst] getMaster] getName] in [list [lindex $::tie_high 0] [lindex $::tie_low 0]]} continue
+    lappend found [list $net $loads $clears]
+  }
+  return $found
+}
+
+proc build_reset_trees {nets master limit} {
+  set index 0
+  foreach item $nets {
+    lassign $item net loads clears
     lassign [build_reset_tree $net $master $limit reset_tree$index] count levels
     puts [format "reset tree %d: %s, %d loads (%d clears), %d buffers in %d levels" $index [$net getName] $loads $clears $count $levels]
     incr index
