@@ -5,21 +5,33 @@ Every run that decided something, in order. Timing is setup at the slow corner (
 in ``func`` with 5% derates and the specification's uncertainty; before the clock tree the clocks
 are ideal and hold is not judged. Area is standard cells without the eight SRAMs (2.11 mm2).
 
-========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
-run       RTL commit  stage       WNS (ns)   TNS (ns)  hold (ns)    overflow  DRC     cells, area
-========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
-synth-1   a21b5a3     synthesis   .          .         .            .         .       20,562, 0.39 mm2 (I = 48)
-synth-2   80879d8     synthesis   .          .         .            .         .       20,930, 0.39 mm2 (I = 64)
-place-1   80879d8     placement   -1.133     -24.4     (ideal)      .         .       .
-grt-1     80879d8     global      .          .         .            0         .       trunk 129 of 129
-place-2   d88296b     placement   -0.017     -0.017    (ideal)      .         .       24,543, 0.50 mm2
-grt-2     d88296b     global      .          .         .            0         .       trunk 125 of 129
-cts-1     80879d8     clock tree  +0.026     0         +0.197 slow  .         .       1,471 tree buffers
-                                                       +0.050 fast
-route-1   80879d8     detailed    -0.473     -9.451    +0.008 fast  0         0       1 antenna net left
-route-2   d88296b     detailed    -0.750     -10.59    -0.079 fast  0         0       34,082 cells, extracted
-eco-2     d88296b     ECO, final  -0.305     -2.13     +0.027 fast  0         0       34,666 cells, 56.2%, extracted
-========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
+=========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
+run        commit      stage       WNS (ns)   TNS (ns)  hold (ns)    overflow  DRC     cells, area
+=========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
+synth-1    a21b5a3     synthesis   .          .         .            .         .       20,562, 0.39 mm2 (I = 48)
+synth-2    80879d8     synthesis   .          .         .            .         .       20,930, 0.39 mm2 (I = 64)
+place-1    80879d8     placement   -1.133     -24.4     (ideal)      .         .       .
+grt-1      80879d8     global      .          .         .            0         .       trunk 129 of 129
+place-2    d88296b     placement   -0.017     -0.017    (ideal)      .         .       24,543, 0.50 mm2
+grt-2      d88296b     global      .          .         .            0         .       trunk 125 of 129
+cts-1      80879d8     clock tree  +0.026     0         +0.197 slow  .         .       1,471 tree buffers
+                                                        +0.050 fast
+route-1    80879d8     detailed    -0.473     -9.451    +0.008 fast  0         0       1 antenna net left
+route-2    d88296b     detailed    -0.750     -10.59    -0.079 fast  0         0       34,082 cells, extracted
+eco-2      d88296b     ECO, final  -0.305     -2.13     +0.027 fast  0         0       34,666 cells, 56.2%, extracted
+signoff-1  d88296b     sign-off    -0.017     -0.023    met          .         0       eco-2; recovery -1.481 in shift
+synth-3    5f0bea0     synthesis   .          .         .            .         .       22,184, 0.42 mm2
+place-3    9b4dd8d     placement   -1.215     -6.98     (ideal)      .         .       reset tree, extraction wire RC
+cts-3      9b4dd8d     clock tree  +0.122     0         +0.050 fast  .         .       24 slew buffers
+route-3    9b4dd8d     detailed    -1.619     -29.4     -0.188 slow  0         0       lanes split, extracted
+place-5    c7ea1ed     placement   +0.090     0         (ideal)      .         .       timing-driven
+cts-5      c7ea1ed     clock tree  +0.310     0         +0.048 fast  .         .       56%
+route-5    c7ea1ed     detailed    -1.640     -16.2     -0.355 slow  0         0       extracted
+eco-5      c7ea1ed     ECO, final  -0.651     -4.76     +0.031 fast  0         0       56%, extracted
+signoff-2  c7ea1ed     sign-off    -0.330     -1.78     met          .         .       signoff on eco-5's views
+=========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,
-`routing and ECO <routing.rst>`_.
+`routing and ECO <routing.rst>`_, `first full pass <full_pass.rst>`_, `sign-off <signoff.rst>`_.
+The sign-off rows give signoff's own figures (each corner in a session of its own); the others
+are the flow's, with both corners in one session.
