@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 # Stamps are kept, so that a stage reruns only when an input changes
 .SECONDARY:
-.PHONY: all setup synth floorplan pdn place grt scan cts route eco final picture check_floorplan check_floorplan_fault early ci-flow test signoff own-checks cases clean FORCE
+.PHONY: all setup synth floorplan pdn place grt scan cts route eco eco2 final picture check_floorplan check_floorplan_fault early ci-flow test signoff own-checks cases clean FORCE
 
 all: grt picture
 
@@ -148,11 +148,19 @@ build/eco/$(DESIGN).odb: build/stamps/eco
 	$(OPENROAD_RUN) -log build/eco/eco.log flow/eco.tcl > /dev/null
 eco: build/eco/$(DESIGN).odb
 
-build/stamps/final: build/eco/$(DESIGN).odb flow/final.tcl $(BACKEND) FORCE
+# A second ECO round, from the first round's database and parasitics
+build/stamps/eco2: build/eco/$(DESIGN).odb flow/eco.tcl $(BACKEND) FORCE
+	$(stamp)
+build/eco2/$(DESIGN).odb: build/stamps/eco2
+	@mkdir -p $(@D)
+	ECO_FROM=eco ECO_OUT=eco2 $(OPENROAD_RUN) -log build/eco2/eco.log flow/eco.tcl > /dev/null
+eco2: build/eco2/$(DESIGN).odb
+
+build/stamps/final: build/eco2/$(DESIGN).odb flow/final.tcl $(BACKEND) FORCE
 	$(stamp)
 build/final/$(DESIGN).odb: build/stamps/final
 	@mkdir -p $(@D)
-	FINAL_FROM=eco $(OPENROAD_RUN) -log build/final/final.log flow/final.tcl > /dev/null
+	FINAL_FROM=eco2 $(OPENROAD_RUN) -log build/final/final.log flow/final.tcl > /dev/null
 final: build/final/$(DESIGN).odb
 
 # Early sign-off of the placed design: constraints in every mode and corner

@@ -3,7 +3,8 @@ source flow/common.tcl
 source flow/backend.tcl
 set_thread_count $backend_threads
 
-# The routed database, or that of an earlier round when ECO_FROM=eco
+# The routed database, or that of an earlier round (ECO_FROM=eco); the round
+# writes build/eco, or the folder that ECO_OUT names (eco2 for the second)
 set source_stage [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "route"}]
 read_stage $source_stage
 set ::clock_tree_built 1
@@ -13,7 +14,7 @@ set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $c
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set out build/eco
+set out build/[expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
 
 # Parasitics
 # Those of the stage read, or sign-off's own extraction of the same database
@@ -89,7 +90,9 @@ dict for {sram lead} $leads {
   set leaf [[net_driver [[$sram findITerm A_CLK] getNet]] getInst]
   set input [$leaf findITerm A]
   set master [delay_cell [expr {$lead - $sram_clock_target}]]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_clock_delay[incr delays]]
+  # Names stay unique over rounds
+  while {[$block findInst eco_clock_delay[incr delays]] ne "NULL" || [$block findNet eco_clock_delay${delays}_out] ne "NULL"} {}
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_clock_delay$delays]
   [$cell findITerm A] connect [$input getNet]
   set net [odb::dbNet_create $block eco_clock_delay${delays}_out]
   $input disconnect
@@ -110,6 +113,20 @@ set field [lmap value [list [[lindex $column 0] xMin] [tcl::mathfunc::min {*}[lm
   [[lindex $column 0] xMax] [tcl::mathfunc::max {*}[lmap box $column {$box yMax}]]] {expr {$value / double($dbu)}}]
 set_global_routing_region_adjustment $field -layer $trunk_layer -adjustment 1.0
 global_route -start_incremental
+# Nets without guides, such as those of the clock delay cells above (eco-5
+# left eco_clock_delay3_out unrouted) or of an earlier round, are reconnected,
+# which puts them in the incremental route.
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] > 0} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  $driver disconnect
+  $driver connect $net
+  incr unguided
+}
+puts "ECO: $unguided nets without guides put in the route"
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin 0.0 -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
