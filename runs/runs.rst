@@ -29,6 +29,7 @@ cts-5      c7ea1ed     clock tree  +0.310     0         +0.048 fast  .         .
 route-5    c7ea1ed     detailed    -1.640     -16.2     -0.355 slow  0         0       extracted
 eco-5      c7ea1ed     ECO, final  -0.651     -4.76     +0.031 fast  0         0       56%, extracted
 signoff-2  c7ea1ed     sign-off    -0.330     -1.78     met          .         .       signoff on eco-5's views
+eco-6      75d4221     ECO round   -0.217     -0.518    met          0         0       second round on eco-5; signoff timing
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,

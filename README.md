@@ -11,38 +11,42 @@ RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, which replace the withdrawn 2048x64 macr
 
 ![Placed design](runs/place.png)
 
-The picture shows the placed design (run `place-1` below): the SRAMs in two columns, the
-pass-through registers at the north and south edges above the east column, and the logic in the
-north band, the spine, channel C and the south band.
+The picture shows the placed design (run `place-1`): the SRAMs in two columns, the pass-through
+registers at the north and south edges above the east column, and the logic in the north band,
+the spine, channel C and the south band. runs/final.png shows the final layout.
 
-The design is **not signed off**. The committed RTL (d88296b) has been taken through scan, clock
-tree, detailed routing and two ECO rounds: the router reports no violation and hold is met at both
-corners, but setup at slow misses by 0.305 ns (run eco-2). The signoff command, DRC and LVS have
-not been run on its GDS yet (see Status).
+The design is **not signed off**. The flow of commit `c7ea1ed` (RTL `5f0bea0`) took it to GDS
+through scan, clock tree, detailed routing and one ECO round (run `eco-5`), and the whole
+`signoff run` was made on those views (run `signoff-2`, runs/signoff.rst): setup at slow misses by
+0.330 ns on nine demapper endpoints, one net that the ECO round added is open, and the other open
+items are listed in signoff/pending and in the run record, by class. Commit `75d4221` mends the
+ECO stage and adds a second round, which took setup to -0.217 ns with no open net (run `eco-6`,
+sign-off of the layout checks only).
 
 ## Targets and results
 
-Figures come from commit `d88296b` unless a row says otherwise. Each names the run that made
-it; the run records are in runs/.
+Figures come from commit `c7ea1ed` (RTL `5f0bea0`) unless a row says otherwise. Each names the
+run that made it; the run records are in runs/.
 
 | target | specification | result | run |
 |---|---|---|---|
 | throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,944 cycles (`bench_symbol_cycles`) | bench `workload` |
-| bench | self-checking, cycle for cycle against the model | 11 of 11 runs pass | `make test` |
+| bench | self-checking, cycle for cycle against the model | 15 of 15 items pass | `make test`, signoff-2 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); the two survivors change nothing at the ports | `make test` |
-| coverage | 90% lines and branches | 100% lines, 98.9% branches | `make test` |
-| cells | about 30,000 planned, corrected to about 21,000 | 20,930 at synthesis (I = 64), 24,543 placed with scan flops and buffers | synth-2, place-2 |
-| outline | 1.3:1, long side north-south, 52% | 1,945.92 x 2,528.82 um die (1.2995), 52.01% | place-2 |
-| setup, slow, `func`, placed | no worse than -0.5 ns at placement | -0.017 ns (TNS -0.017 ns), ideal clocks | place-2 |
-| hold | met at slow and fast | +0.197 ns slow, +0.050 ns fast after the tree; +0.008 ns fast after routing (estimated parasitics, RTL 80879d8) | cts-1, route-1 |
-| SRAM clock lead | 0.9 to 1.2 ns at slow | 1.02 to 1.08 ns after the tree; 0.96 to 1.46 ns after routing | cts-1, eco-2 |
-| setup after routing | met | -0.305 ns (TNS -2.13 ns) at slow, extracted, after two ECO rounds | eco-2 |
-| global route | no overflow, trunk on TopMetal1 over the east column | 0 overflow; 125 of 129 trunk nets stay over the east column (129 in grt-1) | grt-2 |
+| coverage | 90% lines and branches | 100% lines, 98.9% branches (in CI) | `make test` |
+| cells | about 30,000 planned, corrected to about 21,000 | 22,184 at synthesis (4,785 flops), 22,101 counted by signoff | synth-3, signoff-2 |
+| outline | 1.3:1, long side north-south, 52% | 1,951.20 x 2,536.38 um die (1.2999), 52.00% at the floorplan, 56% after the tree | place-5, cts-5 |
+| setup, slow, `func` | met | -0.330 ns (TNS -1.78 ns, 9 of 10,443 endpoints), demapper stage 2 to 3; -0.217 ns after a second ECO round | signoff-2, eco-6 |
+| hold | met at slow and fast | met (signoff-2); +0.084 ns slow, +0.031 ns fast in the flow | signoff-2, eco-5 |
+| clock-pin slew | 150 ps at typical (signoff) | met: at most 95 ps at typical, 144 ps at slow | signoff-2, final stage |
+| SRAM clock lead | 0.9 to 1.2 ns at slow | 1.036 to 1.112 ns after the tree; 0.862 to 1.415 ns on the final layout (missed) | cts-5, `scripts/check_layout` on eco-5 |
+| global route | no overflow, trunk on TopMetal1 over the east column | 0 overflow; 125 of 129 trunk nets over the east column at the flow's own global route, 129 of 129 after detailed routing (RTL d88296b) | grt-2, eco-2 |
 | tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases | `scripts/latency` |
 | pass-through | exactly 2 cycles | checked every cycle by the bench | bench, all runs |
-| static IR drop | 3% per rail | not run yet | |
-| routing | no violation | 0 router violations, 0 antenna violations, no overflow | eco-2 |
-| DRC, LVS | clean | not run yet (no GDS) | |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.19% on VDD (2.25 mV), 0.16% on VSS | signoff-2 |
+| routing | no violation, no open | 0 router violations; one open net left by the ECO round (fixed in `75d4221`: none in eco-6) | signoff-2, eco-6 |
+| electromigration | the technology LEF's DC limits | at most 0.437 of the Metal1 limit | `scripts/em_check`, signoff-2 |
+| DRC, LVS | clean | DRC clean on eco-2's GDS (RTL d88296b); LVS: the one open net above, all else matches | signoff-1, signoff-2 |
 
 ## Using the repository
 
@@ -63,12 +67,33 @@ and the floorplan check, which is also shown failing on a flipped macro and a mo
 | make target | what it does |
 |---|---|
 | `synth` | run-time kit copy, then flat synthesis to build/synth |
-| `floorplan`, `pdn`, `place` | outline, macros, pins and scan flops; power grid; placement with timing in both modes |
+| `floorplan`, `pdn`, `place` | outline, macros, pins and scan flops; power grid; placement (timing-driven, reset buffer trees) with timing in both modes |
 | `grt` | global route of the placed design, with the trunk report |
-| `scan`, `cts`, `route`, `eco`, `final` | scan chains, clock tree, detailed routing, ECO round, final views and GDS (trial stages) |
+| `scan`, `cts`, `route`, `eco`, `eco2`, `final` | scan chains, clock tree, detailed routing, two ECO rounds on the routed database (the second from the first's database and parasitics), final views and GDS |
+| `signoff` | everything through `final`, then `signoff run signoff/basslet_deint.toml --record` and `own-checks`; fails if any of them fails. Not run by CI |
+| `own-checks` | the project's own checks on the final views (below) |
 | `check_floorplan` | utilization, outline, keep-outs, pin sides, macro rows and orientations, layers |
 | `ci-flow` | the flow through placement, the early sign-off and the floorplan check |
 | `cases` | rewrites tests/cases from the reference model |
+
+An ECO round may also read sign-off's own extraction of the same database:
+`ECO_SPEF=build/signoff/basslet_deint/parasitics`.
+
+The own checks cover what the signoff command does not measure, each shown failing once on a bad
+input under tests/own or tests/faults:
+
+| check | script |
+|---|---|
+| IR-drop feed points match their generator | `scripts/power_sources.py --check` |
+| utilization, outline, pin sides, macro rows on the final layout | `scripts/check_floorplan.tcl` |
+| scan shift through every chain of the final netlist | `scripts/scan_shift` |
+| four-state Icarus run: no unknown control output after reset | `scripts/four_state` |
+| 6-cycle latency from the `tab_to` address to the packer input | `scripts/latency` |
+| nothing on TopMetal2; SRAM clock lead 0.9 to 1.2 ns at slow | `scripts/check_layout` |
+| electromigration of the grid against the technology LEF's DC limits | `scripts/em_check` |
+
+The SDC does not limit clock slew, so there is no own clock-slew check; sign-off's `clocks`
+check holds every clock pin to 150 ps at typical, and the tree stage builds to 0.15 ns at slow.
 
 `build/` is meant to be a link to a cache folder; a stage reruns when the content of its inputs
 changes.
@@ -77,7 +102,7 @@ changes.
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | cycle-accurate reference model and the generator of tests/cases |
 | tb/ | self-checking top-level testbench |
@@ -89,9 +114,14 @@ changes.
 
 ## Status
 
+**RTL freeze.** The RTL is frozen at commit `5f0bea0`, with the outline that 52% utilization gave:
+a die of 1,951.20 x 2,536.38 um (core 1,932.00 x 2,521.26 um). A later RTL change needs a reason
+from a report, a review or a failing test.
+
 The design is flat, so flat timing across a hierarchy does not arise. Open items, with their
-figures, are in signoff/pending. The locked limits give a planned size of 60,000 cells, which does
-not match the specification's 30,000 (now corrected to about 21,000); this is listed there too.
+figures and causes, are in signoff/pending and in runs/signoff.rst. The locked limits give a
+planned size of 60,000 cells, which does not match the specification's 30,000 (now corrected to
+about 21,000); this is listed there too.
 
 ## Known weaknesses
 
@@ -105,3 +135,12 @@ not match the specification's 30,000 (now corrected to about 21,000); this is li
 - Two mutants survive: a mask constant in the packer that only acts on LLRs that are always 0, and
   a symbol-buffer enable stuck high, which adds reads that nothing uses. Neither changes a port.
 - Ring responses are checked in order and by content, not at an exact cycle.
+- Timing closure is open: global placement puts parts of a demapper lane on both sides of the T
+  and S2 SRAM rows, and the detailed route goes round the SRAMs, so the placement and
+  global-route estimates miss 1.5 to 2 ns that only extraction shows (runs/full_pass.rst). A
+  placement fence for the demapper stopped the placer (GPL-0305) and is not in the flow.
+- The lane clock gates (sg13g2_slgcp_1) drive deep gated trees that arrive up to 0.9 ns after
+  the mean register clock; two such flops begin scan chains, which breaks sign-off's port-skew
+  bar.
+- The ECO stage only delays SRAM clocks that lead too much, with its own estimate of the lead,
+  and does not converge on the planned band.
