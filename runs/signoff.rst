@@ -4,7 +4,8 @@ Sign-off of the first full pass
 signoff-2 is ``make signoff`` on commit c7ea1ed (RTL 5f0bea0): the flow to GDS with one ECO
 round (eco-5), then ``signoff run signoff/basslet_deint.toml --record``, every group in both
 modes (``func`` and ``shift``) at the slow, typical and fast corners, then the project's own
-checks. runs/signoff.csv holds the figures that ``--record`` wrote. The lines quoted below are
+checks. runs/signoff.csv holds the figures that ``signoff run --record`` wrote (it is that
+command's output, committed as written). The lines quoted below are
 the tool's own.
 
 Result by class
@@ -46,7 +47,16 @@ Open, each in signoff/pending with its cause:
 - antenna: ``1 nets break an antenna rule: _11544_ on Metal2 at _26317_/A2 (ratio 225.55, at
   most 200.00)``.
 
-DRC: see the end of this record.
+- drc: no marker (``note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist
+  (the kit's)``, ``note: density was not checked``).
+
+The run's last line was ``SIGNOFF FAIL basslet_deint (not signed off): 10 passed; failed:
+gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, corners,
+record; open: routing, antenna, lvs, parasitics, slack, clocks, electrical``. Every check in the
+failed list failed only on its stale row of signoff/pending (``nothing fails under the pending
+row``); those rows are gone, and the rows left are exactly the open checks above. The recorded
+figures (runs/signoff.csv) include ``power_mw=16.336``, ``setup_slack_ns=-0.33043``,
+``hold_slack_ns=0.026458`` and ``cell_area_um2=6.3347e+05``. It took 2 h 8 min.
 
 The project's own checks
 ------------------------

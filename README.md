@@ -46,7 +46,8 @@ run that made it; the run records are in runs/.
 | static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.19% on VDD (2.25 mV), 0.16% on VSS | signoff-2 |
 | routing | no violation, no open | 0 router violations; one open net left by the ECO round (fixed in `75d4221`: none in eco-6) | signoff-2, eco-6 |
 | electromigration | the technology LEF's DC limits | at most 0.437 of the Metal1 limit | `scripts/em_check`, signoff-2 |
-| DRC, LVS | clean | DRC clean on eco-2's GDS (RTL d88296b); LVS: the one open net above, all else matches | signoff-1, signoff-2 |
+| DRC, LVS | clean | DRC clean; LVS: the one open net above, the other items pass | signoff-2 |
+| power | (none given) | 16.3 mW at typical on the bench workload | signoff-2 |
 
 ## Using the repository
 
