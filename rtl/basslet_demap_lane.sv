@@ -93,7 +93,9 @@ module basslet_demap_lane (
     logic [4:0]           block_ones;
     logic [3:0]           cross_low;
 
-    assign scaled[a] = 11'($signed(received[a]) >>> (3'd7 - axis_bits));
+    // A tone has at most 6 bits per axis, so the shift is at least one bit. Bit 0 is
+    // dropped here, where synthesis can see that it is never used.
+    assign scaled[a] = 11'($signed(received[a][11:1]) >>> (3'd6 - axis_bits));
     assign negative[a] = scaled[a][10];
 
     // Square: decision bits j to m-2 all 0 (all 1) put the lower (upper) candidate off the grid

@@ -49,11 +49,11 @@ modes = ["func"]
 reason = "response payload, held by the core half while ack is high; the ring half captures it when the synchronized ack rises"
 
 # The LLRs take x = r >>> (7-m) with m at most 6, so bit 0 of a received value
-# never enters them (specification, section Max-log LLRs). The final netlist
-# still registers feq_q1[0], so only the other three are listed.
+# never enters them (specification, section Max-log LLRs). The demapper drops
+# it before the shift, so none of the four is registered.
 [[allow]]
 what = "unread_input"
-names = ["feq_i0[0]", "feq_i1[0]", "feq_q0[0]"]
+names = ["feq_i0[0]", "feq_i1[0]", "feq_q0[0]", "feq_q1[0]"]
 reason = "the specification's LLRs shift each received value right by at least one bit, so its bit 0 is never used"
 
 [[inserted]]
