@@ -64,7 +64,8 @@ set clock_delay_cells {
   sg13g2_dlygate4sd2_1 0.40
   sg13g2_dlygate4sd3_1 0.70
 }
-set trunk_driver sg13g2_sdfrbpq_2
+# Drives each trunk net from beside its first register, up to 2.4 pF
+set trunk_buffer sg13g2_buf_8
 set setup_margin 0.3
 set hold_margin 0.05
 set max_buffer_percent 20

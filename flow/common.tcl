@@ -138,7 +138,9 @@ proc trunk_bits {} {
     if {$source eq "" || ![string match $::trunk_in_pattern [$source getName]]} {
       utl::error FLW 4 "[$first getName] is not fed by a pass-through input"
     }
-    lappend bits [list $bterm $source [[$first findITerm Q] getNet] $first $last]
+    # The clock-tree stage puts a buffer after the first register, and the
+    # trunk is the net that this buffer drives
+    lappend bits [list $bterm $source [[$last findITerm D] getNet] $first $last]
   }
   return $bits
 }

@@ -12,17 +12,41 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Trunk drivers
-# A trunk net gets no repeater over the macros, so its first register drives
-# about 2.5 mm of TopMetal1 alone and takes the stronger flop. Any other load
-# at the north end (the clock gate of the second stage on the valid bit)
-# moves beside the last register, so that the net has no branch there, and
-# stays there while the tree builder, which moves clock gates toward their
-# sinks, runs.
+# A trunk net gets no repeater over the macros, so its south end drives about
+# 2.5 mm of TopMetal1: up to 1.14 pF at slow after routing (route-10), where
+# the strongest scan flop may drive 0.6 pF. A buffer beside the first register
+# drives the wire, and the register's other loads at that end (its scan tap)
+# move to the short net between the two. Any load at the north end other than
+# the last register (the clock gate of the second stage on the valid bit)
+# moves beside that register, so that the net has no branch there, and stays
+# there while the tree builder, which moves clock gates toward their sinks,
+# runs.
 set trunk_first {}
 set trunk_loads {}
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 foreach bit [trunk_bits] {
   lassign $bit out_port in_port net first last
-  $first swapMaster [[ord::get_db] findMaster $trunk_driver]
+  set q [$first findITerm Q]
+  if {[$q getNet] eq $net} {
+    set local [odb::dbNet_create $block "[$first getName]_q"]
+    set buffer [odb::dbInst_create $block $trunk_master "[$first getName]_trunk"]
+    $net setDoNotTouch 0
+    $q disconnect
+    $q connect $local
+    [$buffer findITerm A] connect $local
+    [$buffer findITerm X] connect $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || $inst eq $last} continue
+      if {abs([lindex [$inst getLocation] 1] - [lindex [$first getLocation] 1]) > abs([lindex [$inst getLocation] 1] - [lindex [$last getLocation] 1])} continue
+      $iterm disconnect
+      $iterm connect $local
+    }
+    $net setDoNotTouch 1
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend trunk_first $buffer
+  }
   $first setPlacementStatus PLACED
   lappend trunk_first $first
   foreach iterm [$net getITerms] {
@@ -50,7 +74,7 @@ foreach side {3 4} {
                            [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
 }
 foreach bit [trunk_bits] {
-  foreach iterm [[lindex $bit 2] getITerms] {
+  foreach iterm [concat [[lindex $bit 2] getITerms] [[[[lindex $bit 3] findITerm Q] getNet] getITerms]] {
     set inst [$iterm getInst]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus FIRM
@@ -75,6 +99,18 @@ foreach sram $srams {
 source flow/clock_gates.tcl
 detailed_placement
 foreach inst $trunk_loads { $inst setPlacementStatus FIRM }
+
+# Enable and test-mode nets
+# The copies joined their gates' enable and test_mode nets, which now reach
+# up to 109 gate pins through buffers sized for a few. repair_design leaves a
+# net alone while case analysis holds it constant, as the functional mode does
+# with test_mode, so the analysis is lifted while it buffers them, as in the
+# scan stage. Clock nets are ideal here and are left to the tree builder.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
 
 # Clock trunk and roots
 # A run of buffers takes the clock from its pin on the east edge to the middle
@@ -523,7 +559,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # Timing repair at both corners
+# With the case analysis lifted for repair_design, as above
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 
@@ -561,6 +600,15 @@ foreach corner {slow fast} {
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
     [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
 }
+# Clock-gate enables, each checked against the early clock of its own copy
+set enable_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} continue
+  lappend enable_pins [get_pins "[$inst getName]/GATE"]
+}
+set enable_path [lindex [find_timing_paths -to $enable_pins -path_delay max -corner slow] 0]
+puts [format "clock-gate enables: %d pins, worst setup slack %.3f ns at slow" [llength $enable_pins] [get_property $enable_path slack]]
+report_checks -to $enable_pins -corner slow -path_delay max -fields {slew cap fanout} -digits 3 > build/cts/enable.rpt
 report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 3 > build/cts/timing.rpt
 report_checks -corner fast -path_delay min -fields {slew cap fanout} -digits 3 >> build/cts/timing.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> build/cts/timing.rpt

@@ -88,7 +88,10 @@ foreach net [$block getNets] {
   incr unguided
 }
 puts "ECO: $unguided nets without guides put in the route"
+# repair_design leaves a net alone while case analysis holds it constant
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.0 -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_percent
 
