@@ -61,7 +61,7 @@
       "+case=gaps",
       "+case=ring,reset_sweep",
       "+case=backpressure",
-      "+case=drops",
+      "+case=drops,double_drop",
       "+case=core_reset",
       "+case=ring_reset,both_resets",
       "+case=swaps",

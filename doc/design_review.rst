@@ -125,7 +125,7 @@ findings on the timing text are below.
      - three entries in the reader queue and two events at one edge (a short symbol dropped by the next ``feq_sym_start`` and a new one dropped at once) would leave five entries, since only the cycle before was counted
      - medium
      - the events of one edge are taken in order, each counting those taken before it, so the second is lost and sets FILL_LOST (the model and the RTL already worked so)
-     - none yet: no bench run builds three entries with two events at one edge (open)
+     - run ``double_drop`` (bench run ``drops,double_drop``), in which the model logs three entries and two events at one edge and STATUS reads FILL_LOST clear before and set after
    * - 2
      - a symbol whose 1,024 beats come back to back right after a symbol spread over its whole period waits for the reader, and its ``symbol_cycles`` reaches about 2,599
      - medium

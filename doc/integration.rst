@@ -172,9 +172,10 @@ The first stage stands in the six cell rows along the south core edge and the se
 rows along the north core edge, each register fixed beside its own pin by flow/floorplan.tcl. The
 net from a first-stage register to its second-stage register is about 2.5 mm of TopMetal1 straight
 over the east SRAM column, with no repeater, since none could stand over the macros. The flow marks
-these nets so that no stage buffers them, and the clock tree stage gives the first stage the
-stronger flop (sg13g2_sdfrbpq_2) to drive the whole length. The path from the first stage to the
-second is a full cycle inside the block.
+these nets so that no stage buffers them. The routed wire loads its driver with up to 1.14 pF at
+slow, nearly twice what the strongest scan flop may drive, so the clock tree stage puts an
+sg13g2_buf_8 (2.4 pF at most) beside each first-stage register to drive the whole length. The
+path from the first stage to the second is a full cycle inside the block.
 
 TopMetal1 needs 3.28 um a wire (1.64 um width and spacing), so the 784.48 um column holds about 239
 wires less the power straps, where the spine would hold only about 110. The floorplan takes two

@@ -761,6 +761,6 @@ last edge of the write pipeline).
 One run (``farend``) is built from known codewords. A model of the far-end transmitter, written
 from the deinterleaver, framer and constellation sections and independent of the reference model,
 interleaves them with branch j delayed by jI words and maps them onto noise-free points of the
-tones. The testbench checks every transferred LDPC word against the far end's codewords: its first
-and last marks, its LLR count, and for every LLR that it is positive for a 0 sent, negative for a
-1 sent and 0 for shortened and unused positions.
+tones, which carry every bit count from 1 to 12. The testbench checks every transferred LDPC word
+against the far end's codewords: its first and last marks, its LLR count, and for every LLR that
+it is positive for a 0 sent, negative for a 1 sent and 0 for shortened and unused positions.

@@ -621,14 +621,21 @@ class Block:
         if arrivals:
             if self.retired == e and len(self.queue) + len(arrivals) >= QUEUE_DEPTH:
                 raise ModelError('queue entry arrives at edge %d as a full queue retires one' % e)
+            held = len(self.queue)
+            before = ', '.join(map(describe, self.queue))
+            lost = 0
             for entry in arrivals:
                 if len(self.queue) >= QUEUE_DEPTH:
                     if not entry.fill:
                         raise ModelError('bank entry lost in a full queue at edge %d' % e)
                     self.sticky |= FILL_LOST
+                    lost += 1
                     self.log(e, 'fill lost')
                 else:
                     self.queue.append(entry)
+            if len(arrivals) > 1:
+                self.log(e, 'queue of %d entries takes %d events at one edge, %d lost (queue: %s; events: %s)'
+                         % (held, len(arrivals), lost, before, ', '.join(map(describe, arrivals))))
 
         self.buffer_writes(e)
 
@@ -811,6 +818,13 @@ class Block:
         self.wstate = DROPPED
         self.log(c, 'symbol dropped (%s), fill of %d LLRs with copy %d'
                  % ('overrun' if kind == OVERRUN else 'short', bits, copy))
+
+
+def describe(entry):
+    if entry.fill:
+        return 'fill of %d LLRs' % entry.bits
+    issued = '' if entry.count is None else ' at issue %d of %d' % (entry.issued, entry.count)
+    return 'bank %d copy %d%s' % (entry.bank, entry.copy, issued)
 
 
 REGISTERS = (CTRL, STATUS, DROP_COUNT, NTONES0, NTONES1, NBITS0, NBITS1, CW_LEN, CW_SHORT, ID)

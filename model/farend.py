@@ -51,13 +51,18 @@ class FarEnd:
     # Tones
 
     def symbol(self, order, bit_counts):
-        """I and Q of every loaded tone of one symbol, noise-free points of the square grid."""
+        """I and Q of every loaded tone of one symbol, noise-free points of its constellation."""
         values = {}
         for tone in order:
             b = bit_counts[tone]
             v = self.take_bits(b)
-            m = b // 2
-            values[tone] = (axis_value([v[2 * j + 1] for j in range(m)]), axis_value([v[2 * j] for j in range(m)]))
+            if b % 2 == 0:
+                m = b // 2
+                values[tone] = (axis_value([v[2 * j + 1] for j in range(m)]), axis_value([v[2 * j] for j in range(m)]))
+            else:
+                x, y = odd_point(v)
+                scale = 1 << (11 - (b + 1) // 2)
+                values[tone] = ((x * scale) & 0xFFF, (y * scale) & 0xFFF)
         return values
 
     def sent(self):
@@ -100,3 +105,33 @@ def axis_value(bits):
     if bits[-1]:
         n -= 1 << m
     return ((2 * n + 1) << (11 - m)) & 0xFFF
+
+
+# The 8-point constellation, (X, Y) by the label v[2] v[1] v[0]
+EIGHT_POINTS = {0: (1, 1), 1: (1, -1), 2: (-1, 1), 3: (-1, -1), 4: (-3, 1), 5: (1, 3), 6: (-1, -3), 7: (3, -1)}
+
+# Cross constellations: the top two bits of X and of Y by v[b-1] ... v[b-5] from 10000 up.
+# Below 10000 they repeat v[b-2] (X) and v[b-3] (Y), the inner square.
+CROSS_TOP = ['01 00', '01 00', '10 00', '10 00', '00 01', '00 10', '00 01', '00 10',
+             '11 01', '11 10', '11 01', '11 10', '01 11', '01 11', '10 11', '10 11']
+
+
+def odd_point(v):
+    """(X, Y) of the odd-b label whose bits are v[0] ... v[b-1]."""
+    b = len(v)
+    if b == 1:
+        return (-1, -1) if v[0] else (1, 1)
+    if b == 3:
+        return EIGHT_POINTS[4 * v[2] + 2 * v[1] + v[0]]
+    if v[b - 1]:
+        top = CROSS_TOP[8 * v[b - 2] + 4 * v[b - 3] + 2 * v[b - 4] + v[b - 5]].split()
+    else:
+        top = [2 * str(v[b - 2]), 2 * str(v[b - 3])]
+    x = top[0] + ''.join(str(v[k]) for k in range(b - 4, 0, -2)) + '1'
+    y = top[1] + ''.join(str(v[k]) for k in range(b - 5, -1, -2)) + '1'
+    return twos_complement(x), twos_complement(y)
+
+
+def twos_complement(text):
+    value = int(text, 2)
+    return value - (1 << len(text)) if text[0] == '1' else value

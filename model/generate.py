@@ -28,6 +28,10 @@ def simulate(build, branches):
         except ModelError as error:
             raise ModelError('%s (%s variant): %s' % (builder.name, variant, error)) from None
     late, early = results['late'], results['early']
+    for situation in builder.situations:
+        for variant, result in results.items():
+            if not any(situation in text for _, text in result.log):
+                raise ModelError('%s: never seen in the %s variant: %s' % (builder.name, variant, situation))
     if late.ldpc != early.ldpc:
         first = next(c for c in range(stim.n) if late.ldpc[c] != early.ldpc[c])
         raise ModelError('%s: LDPC output depends on ring timing from cycle %d' % (builder.name, first))
@@ -173,6 +177,9 @@ def generate(out, branches, only=None, quiet=False):
         words = sum(1 for value in result.ldpc if value)
         text = '%-14s %6d clk %5d ring %4d responses %6d cycles with LDPC valid' % (
             name, stim.n, stim.k, len(responses), words)
+        for situation in builder.situations:
+            edge = next(cycle for cycle, line in result.log if situation in line)
+            text += ', edge %d: %s' % (edge, situation)
         if symbols:
             figures = measure(stim, result, symbols)
             text += ', symbol_cycles %d (%s)' % (max(figures), ' '.join(map(str, figures)))

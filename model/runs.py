@@ -415,6 +415,51 @@ def drops(branches):
     return b
 
 
+def double_drop(branches):
+    """Two queue events at one edge while the reader queue holds three entries: a short symbol
+    dropped by the next feq_sym_start and a new symbol dropped at once. The first enters and
+    the second is lost, which sets FILL_LOST."""
+    b = Builder('double_drop', 1515, branches)
+    b.flags = 2
+    rng = b.rng
+    order, entries = small_table(rng, 64, 40, bits=[12])
+    cycle = start(b, (150, 30), (order, entries))
+    warm = cycle
+    cycle = warm_up(b, cycle)
+    source = tone_source(rng, entries)
+
+    # s0 on copy 0 with ldpc_ready low from its last beat, so the reader stalls inside it
+    # once the warm-up fills are read
+    last = b.symbol(after_warm(b, cycle, 300), swap=True, tones=source)
+    stalled = max(last + 100, warm + b.discard + 300)
+    b.hold_ready(last, stalled + 1000)
+
+    # Two short symbols behind s0 give the second and third entries
+    b.short_symbol(stalled, pair=3)
+    b.short_symbol(stalled + 3, pair=4)
+    b.wait_ring(b.ring_of(stalled + 20))
+    b.read(STATUS)
+
+    # A symbol opens in bank 1 and is cut after 100 beats by a flagged beat with a pair index
+    # other than 0, which swaps to copy 1. Its fill (copy 0) is the fourth entry, and the fill
+    # of the new symbol (copy 1, another length) is lost.
+    cut = stalled + 400
+    for k in range(100):
+        b.beat(cut + k, k, start=(k == 0))
+    b.beat(cut + 100, 7, start=True, swap=True)
+    b.situations.append('queue of 3 entries takes 2 events at one edge, 1 lost')
+    b.wait_ring(b.ring_of(cut + 160))
+    b.read(STATUS)
+    b.read(DROP_COUNT)
+
+    # Back to copy 0 once the queue has drained, then the last words pushed out
+    cycle = stalled + 1400
+    last = b.symbol(cycle, swap=True, tones=source)
+    last = b.symbol(last + 1, tones=source)
+    flush(b, last + 60, 1)
+    return b
+
+
 def reprogram(b, cw, order, entries):
     """Registers after a core reset: the tables are kept, the registers are not."""
     b.active = False
@@ -1097,7 +1142,9 @@ def farend(branches):
     b.flags = 2 | 4
     rng = b.rng
     tones = rng.sample(range(2048), 200)
-    counts = {tone: rng.choice([12, 12, 12, 12, 12, 10, 8, 6, 4, 2]) for tone in tones}
+    counts = {tone: rng.choice([12, 12, 12, 12, 11, 10, 9, 8, 7, 6, 5, 4, 3, 2, 1]) for tone in tones}
+    if not set(range(1, 13)) <= set(counts.values()):
+        raise ValueError('farend leaves out a bit count')
     entries = {tone: entry(counts[tone], rng.randrange(14, 16), rng.randrange(128, 256)) for tone in tones}
     cw = (1841, 103)
     far = FarEnd(random.Random(1415), branches, *cw)
@@ -1140,6 +1187,7 @@ RUNS = [
     ('ring', ring),
     ('backpressure', backpressure),
     ('drops', drops),
+    ('double_drop', double_drop),
     ('core_reset', core_reset),
     ('ring_reset', ring_reset),
     ('both_resets', both_resets),

@@ -32,6 +32,7 @@ class Builder:
         self.end = 0
         self.flags = 0
         self.bank_state = None
+        self.situations = []
 
     # Time
 

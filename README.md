@@ -78,9 +78,9 @@ and the floorplan check, which is also shown failing on a flipped macro and a mo
 Besides comparing the ports with the model in every cycle, the bench checks every ring response
 at the ring edge of the interface's response timing, the symbol-buffer macro accesses that the
 SRAM model reports, and in run `farend` the codeword marks against a model of the far-end
-transmitter. Two runs play two short cases each, one after the other (`+case=ring,reset_sweep`
-and `+case=ring_reset,both_resets`), which keeps the bench within the sign-off command's twelve
-runs.
+transmitter. Three runs play two cases each, one after the other (`+case=ring,reset_sweep`,
+`+case=drops,double_drop` and `+case=ring_reset,both_resets`), which keeps the bench within the
+sign-off command's twelve runs.
 
 | make target | what it does |
 |---|---|
@@ -175,7 +175,9 @@ for because the requirements call for the G.fast constellations of 1 to 12 bits.
 constellations (b = 1, the 8-point b = 3 and the cross constellations from b = 5) with exact
 max-log LLRs. The reference model finds them by brute force over the constellation's points, and
 the bench run `constellations` exercises every bit of every odd b with both signs below
-saturation on both lanes, in every region of the received plane. The demapper has a fifth stage,
+saturation on both lanes, in every region of the received plane. Run `farend` sends tones of
+every bit count through a far-end model with its own copy of the constellation tables and checks
+each LLR's sign against the bit sent. The demapper has a fifth stage,
 so the symbol buffer writes at edge t+9 and every LDPC output comes one cycle later. The change and
 its review are in doc/design_review.rst.
 
@@ -194,8 +196,6 @@ figures and causes, are in signoff/pending.
 
 ## Known weaknesses
 
-- The far-end run, which checks the codeword marks independently of the reference model, uses
-  only even bit counts, so it does not cover the odd constellations.
 - One mutant survives: bit 3 of a constant in the packer's mask of held LLRs (for LLRs 8 to 10).
   It only exposes held LLRs above the held count, which are always 0 because the reader's
   bit-load mask clears every LLR at and above a word's bit count. No stimulus at the ports or
@@ -214,8 +214,8 @@ figures and causes, are in signoff/pending.
   sign-off with the present netlist and flow; the figures above say which run each comes from.
 - The global-route estimate is fitted to one routed database (route-5); it was within 0.3 ns of
   extraction on 17 of the 20 worst paths there, and route-10 is its first check on another.
-- No bench run yet builds three reader-queue entries with two events at one edge, the case of
-  the odd-b review's first finding; the model and the RTL take the events in order as the
-  specification now says, but only by reading, not by a run.
 - The clock-gate copies that the tree stage makes have not yet been through sign-off's
   equivalence and structure checks.
+- No run brings two queue events at the edge where a full reader queue retires its head. The
+  reference model does not decide that case, so no case is generated for it.
+
