@@ -100,6 +100,37 @@ proc restore_trunk {} {
   }
 }
 restore_trunk
+
+# Electrical repair on the global routes
+# Some nets run far longer than the placement suggested: the lanes' output
+# registers in the north band drive the write registers in channel C across
+# rows T and S2, and a few SRAM outputs and inputs reach cells beyond the
+# halo. Only the global routes show them (route-10 ended with 95 such pins),
+# so repair_design runs on their parasitics, with the case analysis lifted as
+# in the tree stage, and the nets that it changes are routed again. The
+# trunk's cells stay where they are, so its guides still fit its pins.
+set_global_route_rc $rc_scales {slow fast}
+estimate_parasitics -global_routing
+set trunk_cells {}
+foreach bit $trunk {
+  foreach net [list [lindex $bit 2] [[[lindex $bit 3] findITerm Q] getNet]] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      $inst setPlacementStatus FIRM
+      lappend trunk_cells $inst
+    }
+  }
+}
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_fanout $repair_max_fanout [current_design]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental -congestion_report_file build/route/congestion_repair.rpt
+foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
+restore_trunk
 set trunk_pins [lmap net $trunk_nets {llength [$net getITerms]}]
 
 # Antennas
