@@ -32,7 +32,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 
 # Run-time kit
 build/stamps/setup: flow/setup.tcl flow/settings.tcl \
-    $(wildcard $(PDK_LIBS)/sg13g2_stdcell/lef/*.lef $(PDK_LIBS)/sg13g2_stdcell/lib/*.lib $(PDK_LIBS)/sg13g2_stdcell/gds/*.gds) \
+    $(wildcard $(PDK_LIBS)/sg13g2_stdcell/lef/*.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*.lib $(PDK_LIBS)/sg13g2_stdcell/gds/*.gds) \
     $(wildcard $(PDK_LIBS)/sg13g2_sram/lef/*.lef $(PDK_LIBS)/sg13g2_sram/lib/*.lib $(PDK_LIBS)/sg13g2_sram/gds/*.gds) FORCE
 	$(stamp)
 build/kit/macros.txt: build/stamps/setup

@@ -274,9 +274,10 @@ tool that uses it.
 
 The timing models for the chip are those that ``make views`` writes to build/views, one library
 per corner for the functional mode: basslet_deint_slow.lib at the kit's slow_1p08V_125C with
-parasitics 11% over nominal extraction, basslet_deint_typ.lib at typ_1p20V_25C and nominal, and
+wire capacitance 12% over nominal extraction, basslet_deint_typ.lib at typ_1p20V_25C and nominal, and
 basslet_deint_fast.lib at fast_1p32V_m40C (the SRAMs at fast_1p32V_m55C, the nearest view that the
-kit has) with parasitics 11% under nominal. The chip is timed with the model of the corner that it
+kit has) with wire capacitance 12% under nominal. Wire resistance is nominal at every corner, as in
+sign-off's extraction. The chip is timed with the model of the corner that it
 analyses. Setup, hold and clock-to-output arcs count from the edge at the block's own ``clk`` and
 ``ring_clk`` pins and include the clock trees inside, whose insertion delay the minimum and
 maximum clock tree path arcs give (``clk`` 1.26 to 3.75 ns at slow, 0.50 to 1.43 ns at fast), so

@@ -85,8 +85,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 set klayout_tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
-# Parasitics of each corner against nominal extraction
-set rc_scales {slow 1.11 fast 0.89 typ 1.0}
+# Resistance and capacitance of each corner against nominal extraction
+# Sign-off scales only the capacitance of its extraction (its slow SPEF has
+# C_UNIT 1.12 PF and R_UNIT 1 OHM), so the flow does the same.
+set rc_scales {slow {1.0 1.12} fast {1.0 0.88} typ {1.0 1.0}}
 
 # Trunk search
 # Hold repair puts delay cells between the pass-through ports and their

@@ -36,13 +36,38 @@ proc read_stage {stage {corner_names {slow fast}}} {
 
 # Layer RC of the estimates on global routes, for each loaded corner
 proc set_global_route_rc {scales corner_names} {
-  foreach {corner factor} $scales {
+  foreach {corner factors} $scales {
     if {$corner ni $corner_names} continue
+    lassign $factors resistance_factor capacitance_factor
     dict for {layer rc} $::layer_rc {
       lassign $rc resistance capacitance
-      set_layer_rc -layer $layer -corner $corner -resistance [expr {$resistance * $factor}] -capacitance [expr {$capacitance * $factor}]
+      set_layer_rc -layer $layer -corner $corner -resistance [expr {$resistance * $resistance_factor}] \
+        -capacitance [expr {$capacitance * $capacitance_factor}]
     }
   }
+}
+
+# SPEF of each corner from one nominal extraction in the database
+# Every adjust_rc scales the nominal extraction, not what the call before it
+# left, so each corner passes its own factors.
+proc write_corner_spefs {corner_names prefix} {
+  foreach {corner factors} $::rc_scales {
+    if {$corner ni $corner_names} continue
+    lassign $factors resistance capacitance
+    adjust_rc -res_factor $resistance -cc_factor $capacitance -gndc_factor $capacitance
+    write_spef $prefix.$corner.spef
+  }
+}
+
+# SPEF files by corner, then the SDC again
+# The port budgets count from the register that the SDC finds at the mean
+# clock arrival as it is read, which needs the parasitics. Sign-off reads the
+# SPEF once more after the SDC, since a load set after an arrival was asked
+# for is timed wrongly until then.
+proc read_parasitics {files} {
+  dict for {corner file} $files { read_spef -corner $corner $file }
+  read_sdc_strict constraints/func.sdc
+  dict for {corner file} $files { read_spef -corner $corner $file }
 }
 
 # Every warning while the SDC is read stops the run, so that a pattern that

@@ -24,22 +24,17 @@ set out build/[expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
 define_process_corner -ext_model_index 0 nominal
 proc extract_corners {folder} {
   extract_parasitics -ext_model_file $::extraction_rules
-  set scale 1.0
-  foreach {corner factor} $::rc_scales {
-    if {$corner ni {slow fast}} continue
-    set step [expr {$factor / $scale}]
-    adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-    set scale $factor
-    write_spef $folder/$::design.$corner.spef
-  }
-  foreach corner {slow fast} { read_spef -corner $corner $folder/$::design.$corner.spef }
+  write_corner_spefs {slow fast} $folder/$::design
+  read_parasitics [dict create slow $folder/$::design.slow.spef fast $folder/$::design.fast.spef]
 }
+set files {}
 foreach corner {slow fast} {
   set file build/$source_stage/$design.$corner.spef
   if {[info exists ::env(ECO_SPEF)]} { set file $::env(ECO_SPEF)/$corner.spef }
-  read_spef -corner $corner $file
+  dict set files $corner $file
   puts "parasitics at $corner: $file"
 }
+read_parasitics $files
 proc report_slack {label} {
   foreach corner {slow fast} {
     puts [format "%s func %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $label $corner \

@@ -130,17 +130,11 @@ exec klayout -zz -rd tech_file=[file normalize $out/$design.lyt] \
 
 # Parasitics
 # One extraction at nominal, scaled to the slow and fast corners as sign-off
-# scales its own (about 11% either way).
+# scales its own (capacitance 12% either way).
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
-set scale 1.0
-foreach {corner factor} $rc_scales {
-  set step [expr {$factor / $scale}]
-  adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-  set scale $factor
-  write_spef $out/$design.$corner.spef
-}
-foreach corner {slow fast typ} { read_spef -corner $corner $out/$design.$corner.spef }
+write_corner_spefs {slow fast typ} $out/$design
+read_parasitics [dict create slow $out/$design.slow.spef fast $out/$design.fast.spef typ $out/$design.typ.spef]
 
 # Figures
 set report [open $out/final.rpt w]

@@ -210,15 +210,8 @@ foreach line [lrange [split [read $channel] \n] 1 end] {
 close $channel
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $extraction_rules
-set scale 1.0
-foreach {corner factor} $rc_scales {
-  if {$corner ni {slow fast}} continue
-  set step [expr {$factor / $scale}]
-  adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
-  set scale $factor
-  write_spef build/route/$design.$corner.spef
-}
-foreach corner {slow fast} { read_spef -corner $corner build/route/$design.$corner.spef }
+write_corner_spefs {slow fast} build/route/$design
+read_parasitics [dict create slow build/route/$design.slow.spef fast build/route/$design.fast.spef]
 set report [open build/route/route.rpt w]
 puts $report [format "routing violations  %d" [count_markers build/route/drc.rpt]]
 puts $report [format "signal wire length  %.0f um" $wire]

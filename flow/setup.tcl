@@ -9,8 +9,13 @@ file mkdir $kit_dir/lef $kit_dir/lib $kit_dir/gds
 file copy $source/sg13g2_stdcell/lef/sg13g2_tech.lef $kit_dir/lef
 file copy $source/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit_dir/lef
 file copy $source/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit_dir/gds
+
+# The cell Liberty comes from the OpenROAD platform, the release that sign-off
+# times with. The libs.ref release gives each input pin a capacitance range,
+# and the timer loads late paths with its upper end (about 9% over nominal).
+set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 foreach corner [dict keys $corners] {
-  file copy $source/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corners $corner cells].lib $kit_dir/lib
+  file copy $cell_liberty/sg13g2_stdcell_[dict get $corners $corner cells].lib $kit_dir/lib
 }
 
 # SRAM release

@@ -49,11 +49,14 @@ route-10   a7daa9a     detailed    +0.031     0         +0.167 slow  0         0
                                                         +0.014 fast
 layout-10  a7daa9a     sign-off    +0.432     0         +0.043 fast  .         .       signoff --only on route-10's views: 674 slew,
                                                                                         99 cap misses; port skew 0.206 ns
+retime-10  .           detailed    +0.432     0         +0.188 slow  .         .       route-10 timed again with sign-off's Liberty
+                                                        +0.042 fast                             release and corner scaling
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,
 `routing and ECO <routing.rst>`_, `first full pass <full_pass.rst>`_, `sign-off <signoff.rst>`_,
 `estimates against extraction <correlation.rst>`_, `demapper lanes in one band <placement_bands.rst>`_,
-`clock gates and SRAM lead <clock_gates.rst>`_, `the odd-b netlist through routing <odd_b_layout.rst>`_.
+`clock gates and SRAM lead <clock_gates.rst>`_, `the odd-b netlist through routing <odd_b_layout.rst>`_,
+`flow timing against sign-off <extraction_gap.rst>`_.
 The sign-off rows give signoff's own figures (each corner in a session of its own); the others
 are the flow's, with both corners in one session.

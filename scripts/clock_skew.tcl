@@ -22,8 +22,8 @@ switch $::env(SKEW_PARASITICS) {
     if {$routed == 0} { utl::error FLW 95 "$::env(SKEW_DB) has no routed net to extract" }
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $extraction_rules
-    set factor [dict get $rc_scales $corner]
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    lassign [dict get $rc_scales $corner] resistance capacitance
+    adjust_rc -res_factor $resistance -cc_factor $capacitance -gndc_factor $capacitance
     set spef $::env(SKEW_WORK)/$corner.spef
     write_spef $spef
     read_spef $spef

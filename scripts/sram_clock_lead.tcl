@@ -25,8 +25,8 @@ switch $::env(LEAD_PARASITICS) {
     if {$routed == 0} { utl::error FLW 90 "$::env(LEAD_ODB) has no routed net to extract" }
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $extraction_rules
-    set factor [dict get $rc_scales slow]
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    lassign [dict get $rc_scales slow] resistance capacitance
+    adjust_rc -res_factor $resistance -cc_factor $capacitance -gndc_factor $capacitance
     write_spef $::env(LEAD_WORK)/slow.spef
     read_spef $::env(LEAD_WORK)/slow.spef
   }
