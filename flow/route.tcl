@@ -70,12 +70,21 @@ set_global_routing_layer_adjustment $min_route_layer-Metal5 $layer_adjustment
 set_global_routing_layer_adjustment Metal2 1.0
 set_global_routing_layer_adjustment Metal4 1.0
 set_global_routing_layer_adjustment TopMetal1 0.0
-set_global_routing_region_adjustment [field_box [[$block getCoreArea] xMin] $column_left] -layer $trunk_layer -adjustment 1.0
-# A few trunk nets can find no free TopMetal1 column over the east column
-# where the scan taps and trunk diodes have moved their pins, and are let over
-# the west column, where TopMetal1 is closed only by the region adjustment and
-# has free tracks between the straps.
-global_route -congestion_report_file build/route/congestion_trunk.rpt -critical_nets_percentage 0 -allow_congestion
+
+# TopMetal1 beside the east column is blocked for this pass, bands included.
+# A trunk net's pins spread over up to four GCells around its pin track, so a
+# few Steiner trunks start in a GCell under a strap, which has no track. The
+# rip-up that follows would push nets into the spine, where the bands leave
+# TopMetal1 open, and some would come back over the field only where the
+# column is already full. An obstruction is used, not a region adjustment,
+# because it can be removed again before pass 2.
+set die [$block getDieArea]
+set trunk_tech_layer [[$block getTech] findLayer $trunk_layer]
+set fences [list \
+  [odb::dbObstruction_create $block $trunk_tech_layer [$die xMin] [$die yMin] $column_left [$die yMax]] \
+  [odb::dbObstruction_create $block $trunk_tech_layer $column_right [$die yMin] [$die xMax] [$die yMax]]]
+global_route -congestion_report_file build/route/congestion_trunk.rpt -critical_nets_percentage 0
+foreach fence $fences { odb::dbObstruction_destroy $fence }
 let_in $others
 set trunk_guides {}
 foreach net $trunk_nets {
@@ -85,9 +94,10 @@ foreach net $trunk_nets {
 }
 
 # Pass 2: everything else
-# The region adjustment of pass 1 stays, so TopMetal1 is closed over the whole
-# macro field and the other nets cross it in the spine.
+# TopMetal1 is closed over the whole macro field, so the other nets cross it
+# in the spine.
 set_global_routing_layer_adjustment Metal2-Metal5 $layer_adjustment
+set_global_routing_region_adjustment [field_box [[$block getCoreArea] xMin] $column_left] -layer $trunk_layer -adjustment 1.0
 set_global_routing_region_adjustment [field_box $column_left $column_right] -layer $trunk_layer -adjustment 1.0
 global_route -congestion_report_file build/route/congestion.rpt -verbose
 proc restore_trunk {} {
@@ -144,18 +154,27 @@ foreach net $trunk_nets count $trunk_pins {
 restore_trunk
 write_guides build/route/$design.guide
 
-# Trunk check: every trunk net has TopMetal1 guides along the whole column
-set short_trunks 0
+# Trunk check
+# A trunk net passes when its TopMetal1 guides span the macro field and every
+# one of them that reaches into the field lies over the east column. A guide
+# lies over the column when the middle of its first and last GCell does.
+set half_gcell [expr {round($gcell_size * $dbu / 2.0)}]
+set off_column 0
 foreach net $trunk_nets {
-  set spans [lsort -integer -index 0 [lmap guide [$net getGuides] {
+  set spans {}
+  set outside 0
+  foreach guide [$net getGuides] {
     if {[[$guide getLayer] getName] ne $trunk_layer} continue
-    list [[$guide getBox] yMin] [[$guide getBox] yMax]
-  }]]
+    set box [$guide getBox]
+    if {[$box yMax] <= $field_bottom || [$box yMin] >= $field_top} continue
+    if {[$box xMin] + $half_gcell < $column_left || [$box xMax] - $half_gcell > $column_right} { set outside 1 }
+    lappend spans [list [$box yMin] [$box yMax]]
+  }
   set reach $field_bottom
-  foreach span $spans { if {[lindex $span 0] <= $reach} { set reach [expr {max($reach, [lindex $span 1])}] } }
-  if {$reach < $field_top} { incr short_trunks }
+  foreach span [lsort -integer -index 0 $spans] { if {[lindex $span 0] <= $reach} { set reach [expr {max($reach, [lindex $span 1])}] } }
+  if {$outside || $reach < $field_top} { incr off_column }
 }
-puts "trunk nets: [llength $trunk_nets], off $trunk_layer over the field: $short_trunks"
+puts "trunk nets: [llength $trunk_nets], off $trunk_layer over the east column: $off_column"
 
 # Timing on global-route parasitics
 # The estimate reads the router's own routes, in which the trunk went round
@@ -216,7 +235,7 @@ set report [open build/route/route.rpt w]
 puts $report [format "routing violations  %d" [count_markers build/route/drc.rpt]]
 puts $report [format "signal wire length  %.0f um" $wire]
 puts $report [format "overflow markers    %d" [count_markers build/route/congestion.rpt]]
-puts $report [format "trunk nets short    %d of %d" $short_trunks [llength $trunk_nets]]
+puts $report [format "trunk nets off      %d of %d" $off_column [llength $trunk_nets]]
 puts $report [join $global_route_slack \n]
 foreach corner {slow fast} {
   puts $report [format "func %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f (extracted)" $corner \
