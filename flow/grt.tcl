@@ -41,17 +41,24 @@ proc field_box {left right} {
 }
 
 # Pass 1: the trunk
-# Metal2 and Metal4 are closed for it, and so is TopMetal1 over the west
-# column and the spine. Otherwise the nets nearest the spine and the core edge
-# go round the macros, which costs fewer vias.
+# Metal2 and Metal4 are closed for it, and TopMetal1 is blocked beside the
+# east column over the whole height for this pass alone, as in the routing
+# stage. Otherwise the nets nearest the spine and the core edge go round the
+# macros, which costs fewer vias, and nets pushed aside in the bands come back
+# over the field where the column is full.
 # Timing-driven routing stays off here, as in the routing stage. With the
 # other nets held out, it left the estimate at the end without routes to the
 # pins of many of them (EST-0026).
 hold_out $others
 set_global_routing_layer_adjustment Metal2 1.0
 set_global_routing_layer_adjustment Metal4 1.0
-set_global_routing_region_adjustment [field_box [[$block getCoreArea] xMin] $column_left] -layer $trunk_layer -adjustment 1.0
+set die [$block getDieArea]
+set trunk_tech_layer [[$block getTech] findLayer $trunk_layer]
+set fences [list \
+  [odb::dbObstruction_create $block $trunk_tech_layer [$die xMin] [$die yMin] $column_left [$die yMax]] \
+  [odb::dbObstruction_create $block $trunk_tech_layer $column_right [$die yMin] [$die xMax] [$die yMax]]]
 global_route -congestion_report_file build/grt/congestion_trunk.rpt -critical_nets_percentage 0 -verbose
+foreach fence $fences { odb::dbObstruction_destroy $fence }
 let_in $others
 set trunk_guides {}
 foreach net $trunk_nets {
@@ -61,9 +68,10 @@ foreach net $trunk_nets {
 }
 
 # Pass 2: everything else
-# The region adjustment of pass 1 stays, so TopMetal1 is closed over the whole
-# macro field and the other nets cross it in the spine.
+# TopMetal1 is closed over the whole macro field, so the other nets cross it
+# in the spine.
 set_global_routing_layer_adjustment Metal2-Metal5 $layer_adjustment
+set_global_routing_region_adjustment [field_box [[$block getCoreArea] xMin] $column_left] -layer $trunk_layer -adjustment 1.0
 set_global_routing_region_adjustment [field_box $column_left $column_right] -layer $trunk_layer -adjustment 1.0
 hold_out $trunk_nets
 global_route -congestion_report_file build/grt/congestion.rpt -verbose
