@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 # Stamps are kept, so that a stage reruns only when an input changes
 .SECONDARY:
-.PHONY: all setup synth floorplan pdn place grt scan cts route eco eco2 final views views-check views-check-fault picture check_floorplan check_floorplan_fault early ci-flow test signoff own-checks timing-sim cases clean FORCE
+.PHONY: all setup synth floorplan pdn place grt scan cts route eco eco2 final views views-check views-check-fault netlist-checks-fault picture check_floorplan check_floorplan_fault early ci-flow test signoff own-checks timing-sim cases clean FORCE
 
 all: grt picture
 
@@ -235,6 +235,8 @@ OWN_CHECKS := \
   "scan shift through every chain|python3 scripts/scan_shift build/final/$(DESIGN).v --chains build/scan/chains.json" \
   "four-state run of the final netlist|python3 scripts/four_state build/final/$(DESIGN).v --cells liberty" \
   "tone-order latency|python3 scripts/latency" \
+  "tone-order latency on the final netlist|python3 scripts/latency --netlist build/final/$(DESIGN).v" \
+  "throughput on the final netlist|python3 scripts/netlist_throughput build/final/$(DESIGN).v" \
   "TopMetal2 and SRAM clock lead|python3 scripts/check_layout" \
   "grid electromigration|python3 scripts/em_check build/signoff/$(DESIGN)/ir" \
   "clock skew per clock at slow and fast (figures)|python3 scripts/clock_skew"
@@ -246,6 +248,27 @@ own-checks:
 	  if bash -c "$$command" > $$log 2>&1; then echo "PASS  $$name"; \
 	  else echo "FAIL  $$name (see $$log)"; tail -n 5 $$log; failed=1; fi; \
 	done; exit $$failed
+
+# The netlist's latency and throughput checks must fail on a copy of the final netlist with the
+# reader's E5 valid flag one flop late, on one whose reader_copy net is renamed (a probe that
+# can't be found) and on a symbol bound of 1,900 cycles. Not run by CI (about 30 minutes).
+NETLIST_FAULTS := "late_reader|latency --netlist build/faults/late_reader.v|^FAIL gaps: [0-9]+ positions, latency 7 cycles" \
+  "lost_probe|latency --netlist build/faults/lost_probe.v|^FAIL probe e0_copy: " \
+  "bound_1900|netlist_throughput build/final/$(DESIGN).v --max 1900|^FAIL workload: symbol_cycles [0-9]+, at most 1900"
+
+netlist-checks-fault: build/final/$(DESIGN).v tests/own/late_reader.sed
+	@mkdir -p build/faults
+	sed -f tests/own/late_reader.sed build/final/$(DESIGN).v > build/faults/late_reader.v
+	sed 's/\<reader_copy\>/copy_held/g' build/final/$(DESIGN).v > build/faults/lost_probe.v
+	@for fault in $(NETLIST_FAULTS); do \
+	  case=$${fault%%|*}; rest=$${fault#*|}; command=$${rest%%|*}; expected=$${rest#*|}; \
+	  if python3 scripts/$$command > build/faults/$$case.log 2>&1; then \
+	    cat build/faults/$$case.log; echo "scripts/$${command%% *} passed the $$case fault"; exit 1; \
+	  fi; \
+	  grep "^FAIL" build/faults/$$case.log | head -n 5; \
+	  grep -Eq "$$expected" build/faults/$$case.log || { echo "$$case did not fail on: $$expected"; exit 1; }; \
+	  echo "scripts/$${command%% *} rejects $$case as it should"; \
+	done
 
 # Timing simulation of the final netlist with the routed design's delays, not run by CI (hours).
 # The workload runs at slow with every input at the end of its budget and at fast with every

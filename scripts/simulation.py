@@ -12,6 +12,12 @@ SRAM_MODELS = [
     os.path.join(KIT, 'sg13g2_sram', 'verilog', 'RM_IHPSG13_1P_1024x64_c2_bm_bist.v'),
     os.path.join(KIT, 'sg13g2_sram', 'verilog', 'RM_IHPSG13_1P_core_behavioral_bm_bist.v'),
 ]
+# The bench's SRAM model: the kit's behavioural core, with each access noted for the testbench
+PROJECT_SRAM_MODELS = [
+    os.path.join(ROOT, 'tb', 'basslet_macro_watch.sv'),
+    os.path.join(ROOT, 'tb', 'basslet_sram_model.sv'),
+    SRAM_MODELS[1],
+]
 CELL_MODELS = [
     os.path.join(KIT, 'sg13g2_stdcell', 'verilog', 'sg13g2_stdcell.v'),
     os.path.join(KIT, 'sg13g2_stdcell', 'verilog', 'sg13g2_udp.v'),
@@ -52,12 +58,14 @@ def rtl_files():
 
 
 def icarus(label, top, files, defines, image):
-    """Builds image; the result line names any missing file or compiler message."""
+    """Builds image with one top or a list of them; the result line names any missing file or
+    compiler message."""
     missing = [name for name in files if not os.path.isfile(name)]
     tools = [tool for tool in ('iverilog', 'vvp') if not shutil.which(tool)]
     if missing or tools:
         return report(False, '%s: missing %s' % (label, ', '.join(missing + tools)))
-    run = subprocess.run(['iverilog', '-g2012', '-DFUNCTIONAL'] + defines + ['-s', top, '-o', image] + files,
+    tops = [argument for name in ([top] if isinstance(top, str) else top) for argument in ('-s', name)]
+    run = subprocess.run(['iverilog', '-g2012', '-DFUNCTIONAL'] + defines + tops + ['-o', image] + files,
                          capture_output=True, text=True)
     errors = [line for line in (run.stdout + run.stderr).splitlines() if KIT_SORRY not in line]
     return report(run.returncode == 0 and not errors, '%s: iverilog exit %d%s' % (
@@ -122,6 +130,59 @@ def port_wrapper(netlist, path):
         wrapper.write('module netlist_ports (\n%s\n);\n' % ',\n'.join(declarations))
         wrapper.write('  basslet_deint u_netlist (\n%s\n  );\nendmodule\n' % ',\n'.join(connections))
     return None
+
+
+def icarus_copy(source, work, text):
+    """Writes text as the Icarus copy of source under work, and returns its path."""
+    path = os.path.join(work, 'icarus_' + os.path.basename(source))
+    with open(path, 'w') as copy:
+        copy.write('// Icarus copy of %s, written by scripts/simulation.py\n' % os.path.relpath(source, ROOT))
+        copy.write(text)
+    return path
+
+
+def package_calls(text):
+    """Icarus parses a package function called as a statement only once it is imported, so each
+    such call loses its package prefix and the file imports the function by name."""
+    called = sorted(set(re.findall(r'^\s*basslet_macro_watch::(\w+)\(', text, re.M)))
+    text = re.sub(r'^(\s*)basslet_macro_watch::(\w+)\(', r'\1\2(', text, flags=re.M)
+    return ''.join('import basslet_macro_watch::%s;\n' % name for name in called) + text
+
+
+def icarus_sram_models(work):
+    """The bench's SRAM model and its package, as Icarus takes them. Icarus has no unpacked
+    array parameters and no default in an array pattern, so the role names become a variable and
+    each default is written out per role."""
+    package, model, core = PROJECT_SRAM_MODELS
+    text = open(package).read().replace('localparam string NAMES [ROLES]', 'string NAMES [ROLES]')
+    roles = int(re.search(r'localparam int ROLES = (\d+);', text).group(1))
+    text = re.sub(r"'\{default: ([^}]+)\}", lambda match: "'{%s}" % ', '.join([match.group(1)] * roles), text)
+    return [icarus_copy(package, work, text), icarus_copy(model, work, package_calls(open(model).read())), core]
+
+
+BENCH_RULES = {'ldpc_idle_zero', 'ldpc_word_holds', 'core_outputs_known', 'pass_through_data_known',
+               'ring_outputs_known'}
+
+
+def icarus_bench(work):
+    """The top-level bench without its concurrent assertions, which Icarus cannot parse, and with
+    its package calls rewritten. tests/own/bench_port_rules.sv checks the same rules from beside
+    it. Returns the files to build, or None after a failed result line."""
+    bench = os.path.join(ROOT, 'tb', 'basslet_deint_tb.sv')
+    text = open(bench).read()
+    properties = set(re.findall(r'^\s*property (\w+);', text, re.M))
+    text = re.sub(r'^\s*property \w+;.*?^\s*endproperty\n', '', text, flags=re.S | re.M)
+    asserted = set(re.findall(r'^\s*assert property \((\w+)\)', text, re.M))
+    text = re.sub(r'^\s*assert property \(\w+\)\s*else fail\(.*?\);\n', '', text, flags=re.S | re.M)
+    left = re.search(r'\b(property|assert)\b', text)
+    if not report(properties == BENCH_RULES and asserted == BENCH_RULES and not left,
+                  'bench: properties %s, bench_port_rules.sv checks %s' % (' '.join(sorted(properties)),
+                                                                           ' '.join(sorted(BENCH_RULES)))):
+        return None
+    # Icarus cannot call a method of a package's array element, so messages give the whole role name
+    text = re.sub(r'(basslet_macro_watch::NAMES\[(\w+)\])\.substr\(\d+, basslet_macro_watch::NAMES\[\2\]\.len\(\) - 1\)',
+                  r'\1', text)
+    return [icarus_copy(bench, work, package_calls(text)), own('bench_port_rules.sv')]
 
 
 def liberty_cells(work):

@@ -34,7 +34,7 @@ present one.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) | `make test` on `61fcb6a` |
+| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL. Final netlist of route-10 in Icarus without delays: 1,945 cycles, BENCH PASS | `make test` on `61fcb6a`; `scripts/netlist_throughput` on route-10 |
 | bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 15 cases) | `make test` on `61fcb6a` |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses | `make test` on `61fcb6a` |
 | coverage | 90% lines and branches | 100% lines, 99.18% branches | `make test` on `61fcb6a` |
@@ -52,7 +52,7 @@ present one.
 | equivalence, structure, crossings | proved, clean | pass, with the clock-gate copies | layout-10 |
 | scan | shift through every chain | 9 chains (8 in `clk`, 1 of 104 flops in `ring_clk`) shift through on the routed netlist | `scripts/scan_shift` on route-10 |
 | rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL: every bench run, every cycle at every port (`make test`). Final netlist with routed delays (SDF, Icarus): workload at slow with inputs at the end of their budgets and at fast with inputs at their start, each 185,390 of 185,390 cycles, 11 symbols, 14,583 LDPC words and 1,943 ring responses compared, 0 violations of the script's own 10,835 setup and hold windows; both slowed-flop copies fail as they must. These runs were on eco-5's views of the earlier netlist (`c7ea1ed`), not on the present one, and the SDF carries no derate or uncertainty | `make timing-sim` (`scripts/timing_sim`) |
-| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases | `scripts/latency` |
+| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist of route-10 | `scripts/latency`, `scripts/latency --netlist` on route-10 |
 | pass-through | exactly 2 cycles | checked every cycle by the bench | bench, all runs |
 | static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.19% on VDD (2.25 mV), 0.16% on VSS | signoff-2 |
 | electromigration | the technology LEF's DC limits | at most 0.437 of the Metal1 limit | `scripts/em_check`, signoff-2 |
@@ -92,6 +92,7 @@ sign-off command's twelve runs.
 | `views-check`, `views-check-fault` | each view read back by the tool that uses it; the read-back shown failing on a truncated Liberty file and a GDS with a TopMetal2 shape |
 | `signoff` | everything through `final`, then `signoff run signoff/basslet_deint.toml --record` and `own-checks`; fails if any of them fails. Not run by CI |
 | `own-checks` | the project's own checks on the final views (below) |
+| `netlist-checks-fault` | the netlist latency check on a copy of the final netlist with the reader's E5 valid flag one flop late (tests/own/late_reader.sed) and on one without the `reader_copy` net, and the throughput check with a bound of 1,900 cycles; passes only if all three fail. Not run by CI |
 | `timing-sim` | the bench's workload case on the final netlist with the routed delays in Icarus, at slow and at fast, and two copies with a slowed flop that must fail (`scripts/timing_sim`). Takes hours, not run by CI |
 | `check_floorplan` | utilization, outline, keep-outs, pin sides, macro rows and orientations, layers |
 | `ci-flow` | the flow through placement, the early sign-off and the floorplan check |
@@ -109,9 +110,20 @@ input under tests/own or tests/faults:
 | utilization, outline, pin sides, macro rows on the final layout | `scripts/check_floorplan.tcl` |
 | scan shift through every chain of the final netlist | `scripts/scan_shift` |
 | four-state Icarus run: no unknown control output after reset | `scripts/four_state` |
-| 6-cycle latency from the `tab_to` address to the packer input | `scripts/latency` |
+| 6-cycle latency from the `tab_to` address to the packer input, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` |
+| workload run of the bench on the final netlist: BENCH PASS and at most 2,083 cycles a symbol | `scripts/netlist_throughput` |
 | nothing on TopMetal2; SRAM clock lead 0.9 to 1.2 ns at slow | `scripts/check_layout` |
 | electromigration of the grid against the technology LEF's DC limits | `scripts/em_check` |
+
+On a netlist, `scripts/latency` reads each reader register at the net that synthesis kept for
+it. That is the flop output of the register's own name, or for `e0_copy` and the item registers
+the port net that they drive (`reader_copy`, `item_valid`), and the check fails when one is
+missing. Both netlist scripts take the cells from the kit's Liberty, as `scripts/four_state`
+does, and the macros from the bench's SRAM model, with the scan inputs held low. Icarus cannot
+read the bench's assertions or the array parameters of the model's package, so the scripts
+simulate copies of both under build/own, and tests/own/bench_port_rules.sv checks the rules of
+the assertions. On route-10's netlist the latency run took 6 to 9 minutes and the workload run 15
+to 17, depending on the load of the machine.
 
 The SDC does not limit clock slew, so there is no own clock-slew check; sign-off's `clocks`
 check holds every clock pin to 150 ps at typical, and the tree stage builds to 0.15 ns at slow.
