@@ -22,7 +22,7 @@ Plan review
      - TopMetal1 needs 3.28 um a wire, so a 416 um spine holds 126 wires and the trunk has 129 nets
      - high
      - the trunk runs on TopMetal1 over the east macro column (about 239 wires less straps), with its pins above that column
-     - global route of the placed design (``make grt``, trunk layer report, runs grt-1 and grt-2); pin sides in the floorplan check
+     - global route of the placed design (``make grt``, trunk layer report: 129 of 129 nets over the east column in run grt-11) and the routing stage's trunk check; pin sides in the floorplan check
    * - DR-2
      - positions p and p+1 give tones 5 and 8 in bank 0, and a bank-only select at E6 cannot tell ``sb_o0`` from ``sb_e0``
      - medium

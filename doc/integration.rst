@@ -180,9 +180,11 @@ path from the first stage to the second is a full cycle inside the block.
 TopMetal1 needs 3.28 um a wire (1.64 um width and spacing), so the 784.48 um column holds about 239
 wires less the power straps, where the spine would hold only about 110. The floorplan takes two
 tracks in each 7.2 um routing cell that no strap touches, which gives 158 usable tracks for the 129
-nets (floorplan report of the present build). On RTL d88296b all 129 nets were routed on TopMetal1
-over the east column in the detailed route of run eco-2, and the flow's own global route of run
-grt-2 kept 125 of them there (runs/routing.rst and signoff/pending).
+nets (floorplan report of the present build). The global router sees 214 free tracks over the
+column, since a routing cell under a strap keeps none and its neighbour one. Both global routes
+take the trunk first and alone, with TopMetal1 blocked beside the column over the whole height,
+so that no net is pushed over the spine in the bands and comes back over the full column (runs
+grt-11 and route-11 keep all 129 nets over the column).
 
 On the chip side each ``pt_in_`` pin has an input budget of 5.0 ns and each ``pt_out_`` pin an
 output budget of 5.0 ns, with a 50 fF load, so the chip has about 5 ns of the 10 ns cycle from its

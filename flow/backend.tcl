@@ -66,9 +66,6 @@ set clock_delay_cells {
 }
 # Drives each trunk net from beside its first register, up to 2.4 pF
 set trunk_buffer sg13g2_buf_8
-# Electrical repair keeps two loads below the Liberty's fanout limit of 8,
-# since antenna repair later adds diodes to some of the nets
-set repair_max_fanout 6
 set setup_margin 0.3
 set hold_margin 0.05
 set max_buffer_percent 20

@@ -108,7 +108,6 @@ foreach inst $trunk_loads { $inst setPlacementStatus FIRM }
 # scan stage. Clock nets are ideal here and are left to the tree builder.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
@@ -562,7 +561,6 @@ estimate_parasitics -placement
 # Timing repair at both corners
 # With the case analysis lifted for repair_design, as above
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_percent -repair_tns 100

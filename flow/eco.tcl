@@ -85,7 +85,6 @@ foreach net [$block getNets] {
 puts "ECO: $unguided nets without guides put in the route"
 # repair_design leaves a net alone while case analysis holds it constant
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.0 -max_buffer_percent $max_buffer_percent

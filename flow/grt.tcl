@@ -11,6 +11,8 @@ set_global_routing_layer_adjustment Metal2-Metal5 $layer_adjustment
 set_global_routing_layer_adjustment TopMetal1 0.0
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The router writes a congestion report only where it finds congestion
+file delete {*}[glob -nocomplain build/grt/congestion*.rpt]
 set trunk [trunk_bits]
 set trunk_nets [lmap bit $trunk {lindex $bit 2}]
 

@@ -12,6 +12,10 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The router writes a congestion report only where it finds congestion, so
+# the reports of an earlier run go first
+file delete {*}[glob -nocomplain build/route/congestion*.rpt build/route/drc.rpt]
+
 # Layers
 # Signals use Metal2 to TopMetal1. TopMetal2 belongs to the chip and gets nothing.
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
@@ -134,7 +138,6 @@ foreach bit $trunk {
 }
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-set_max_fanout $repair_max_fanout [current_design]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement

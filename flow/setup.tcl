@@ -14,8 +14,23 @@ file copy $source/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit_dir/gds
 # times with. The libs.ref release gives each input pin a capacitance range,
 # and the timer loads late paths with its upper end (about 9% over nominal).
 set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# Sign-off counts no antenna diode as a load (route-10: place10536/X drove 7
+# cells and 8 diodes, and sign-off read a fanout of 7), so the copy gives the
+# diode's pin a fanout load of 0. Otherwise every repair after antenna repair
+# buffers nets that the router gave several diodes.
 foreach corner [dict keys $corners] {
-  file copy $cell_liberty/sg13g2_stdcell_[dict get $corners $corner cells].lib $kit_dir/lib
+  set file $kit_dir/lib/sg13g2_stdcell_[dict get $corners $corner cells].lib
+  set channel [open $cell_liberty/[file tail $file]]
+  set text [read $channel]
+  close $channel
+  set cell [string first "cell (sg13g2_antennanp)" $text]
+  set pin [string first "pin (A) \{" $text $cell]
+  if {$cell < 0 || $pin < 0} { error "no pin A of sg13g2_antennanp in [file tail $file]" }
+  set end [expr {$pin + [string length "pin (A) \{"]}]
+  set text "[string range $text 0 $end-1]\n      fanout_load : 0;[string range $text $end end]"
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
 }
 
 # SRAM release
