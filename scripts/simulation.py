@@ -149,15 +149,21 @@ def package_calls(text):
     return ''.join('import basslet_macro_watch::%s;\n' % name for name in called) + text
 
 
-def icarus_sram_models(work):
-    """The bench's SRAM model and its package, as Icarus takes them. Icarus has no unpacked
-    array parameters and no default in an array pattern, so the role names become a variable and
-    each default is written out per role."""
-    package, model, core = PROJECT_SRAM_MODELS
+def icarus_macro_watch(work):
+    """The macro-watch package as Icarus takes it. Icarus has no unpacked array parameters and no
+    default in an array pattern, so the role names become a variable and each default is written
+    out per role."""
+    package = PROJECT_SRAM_MODELS[0]
     text = open(package).read().replace('localparam string NAMES [ROLES]', 'string NAMES [ROLES]')
     roles = int(re.search(r'localparam int ROLES = (\d+);', text).group(1))
     text = re.sub(r"'\{default: ([^}]+)\}", lambda match: "'{%s}" % ', '.join([match.group(1)] * roles), text)
-    return [icarus_copy(package, work, text), icarus_copy(model, work, package_calls(open(model).read())), core]
+    return icarus_copy(package, work, text)
+
+
+def icarus_sram_models(work):
+    """The bench's SRAM model and its package, as Icarus takes them."""
+    _, model, core = PROJECT_SRAM_MODELS
+    return [icarus_macro_watch(work), icarus_copy(model, work, package_calls(open(model).read())), core]
 
 
 BENCH_RULES = {'ldpc_idle_zero', 'ldpc_word_holds', 'core_outputs_known', 'pass_through_data_known',
