@@ -83,16 +83,18 @@ foreach net [$block getNets] {
   incr unguided
 }
 puts "ECO: $unguided nets without guides put in the route"
-# repair_design leaves a net alone while case analysis holds it constant
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0.0 -max_buffer_percent $max_buffer_percent
 # The round times with sign-off's Liberty and corner scaling, and its slack
 # agrees with sign-off's to 0.1 ps (runs/extraction_gap.rst), so it repairs
-# only what sign-off would fail. Every edit costs a new detailed route.
-set eco_hold_margin 0.0
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent
+# only what sign-off would fail, with no margin. Every edit costs a new
+# detailed route: eco-11's second round, with the earlier stages' margins of
+# 20%, resized cells on 103 nets that met their limits.
+# repair_design leaves a net alone while case analysis holds it constant.
+set eco_margin 0.0
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $eco_margin -cap_margin $eco_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $eco_margin -max_buffer_percent $max_buffer_percent
+repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $max_buffer_percent
 
 # Only new and resized cells move: every other cell is locked while the
 # placement is legalized.
