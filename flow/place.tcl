@@ -104,6 +104,64 @@ foreach inst $held { $inst setPlacementStatus FIRM }
 global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven
 foreach inst $held { $inst setPlacementStatus PLACED }
 
+# SRAM data pins without a cell beside them
+# The deinterleaver's read data and some write data have no register at the
+# macro, and the placer put their first cell up to 254 um from the pin, more
+# wire than the pin may take (64 fF on A_DOUT and 0.595 ns on A_DIN at slow,
+# run signoff-3). A later repair only buffers beyond that first cell, so such
+# a pin gets a buffer just outside the keep-out in front of it now. Nets from
+# tie cells are left alone.
+set pin_master [[ord::get_db] findMaster $sram_pin_buffer]
+set reach [expr {round($sram_pin_reach * $dbu)}]
+set pin_buffers 0
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach sram [find_srams] {
+  set box [$sram getBBox]
+  lassign [box_center $box] middle_x middle_y
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || ![string match {A_D[IO]*} $pin]} continue
+    lassign [box_center [$iterm getBBox]] pin_x pin_y
+    set nearest ""
+    set tied 0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      if {[string match {sg13g2_tie*} [[[$other getInst] getMaster] getName]]} { set tied 1 }
+      lassign [box_center [[$other getInst] getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+    }
+    if {$tied || $nearest eq "" || $nearest <= $reach} continue
+    set name "[string map {.u_macro ""} [$sram getName]]_[string map {[ _ ] ""} $pin]_buffer"
+    set buffer [odb::dbInst_create $block $pin_master $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    if {[$iterm isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} continue
+        $other disconnect
+        $other connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+    } else {
+      $iterm disconnect
+      $iterm connect $branch
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+    }
+    set height [$pin_master getHeight]
+    set y [expr {$pin_y < $middle_y ? [$box yMin] - $halo - $height : [$box yMax] + $halo}]
+    set x [expr {min(max($pin_x - [$pin_master getWidth] / 2, [$core xMin]), [$core xMax] - [$pin_master getWidth])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr pin_buffers
+  }
+}
+puts "SRAM data pins with a buffer of their own: $pin_buffers"
+
 # Reset trees, then electrical repair
 foreach item $reset_nets { unset_dont_touch [get_nets [[lindex $item 0] getName]] }
 build_reset_trees $reset_nets $reset_tree_buffer $reset_tree_fanout

@@ -67,6 +67,10 @@ set place_density 0.60
 # stays beside the symbol buffers in channel C
 set lane_patterns {u_writer.u_demapper.u_lane0.* u_writer.u_demapper.u_lane1.*}
 set write_register_patterns {sb_write_*}
+# An SRAM data pin whose nearest cell is farther than this (um) gets a buffer
+# of its own in front of it
+set sram_pin_reach 60.0
+set sram_pin_buffer sg13g2_buf_2
 # Reset nets: a buffer tree of this fanout for each net with more loads, most of them clears
 set reset_tree_buffer sg13g2_buf_8
 set reset_tree_fanout 8
