@@ -50,13 +50,28 @@ route-10   a7daa9a     detailed    +0.031     0         +0.167 slow  0         0
 layout-10  a7daa9a     sign-off    +0.432     0         +0.043 fast  .         .       signoff --only on route-10's views: 674 slew,
                                                                                         99 cap misses; port skew 0.206 ns
 retime-10  .           detailed    +0.432     0         +0.188 slow  .         .       route-10 timed again with sign-off's Liberty
-                                                        +0.042 fast                             release and corner scaling
+                                                        +0.042 fast                     release and corner scaling
+synth-5    cd44832     synthesis   .          .         .            .         .       31,205 (5,486 flops); bit 0 of samples dropped
+cts-11     33220d0     clock tree  +0.500     0         +0.217 slow  .         .       copies' nets buffered, trunk buffers; 0 slew/cap
+                                                        +0.050 fast                     over; enables +1.003; 60%
+grt-11     7a3097e     global      +0.489     0         (ideal)      0         .       trunk 129 of 129 over the east column
+route-11   c8f3276     detailed    +0.195     0         +0.124 slow  0         0       extracted; estimate -0.027; 1 slew, 4 cap over;
+                                                        +0.016 fast                     trunk 0 of 129 off the column
+eco-11     9cb9c44     ECO round   +0.139     0         +0.114 slow  0         0       21 buffers, full detailed route; 2 slew, 5 cap
+                                                        +0.005 fast                     over (sign-off's limits)
+eco-12     2b16e9e     ECO round   +0.239     0         +0.118 slow  0         0       second round, no margin: 1 buffer, 2 nets
+                                                        +0.010 fast
+signoff-3  9cb9c44     sign-off    +0.139     0         +0.006 fast  .         0       final views of eco-11: SIGNOFF OPEN, electrical
+                                                                                        2 slew / 5 cap on SRAM pins; 49,636 cells, 59.8%
+route-13   88d1d28     detailed    +0.002     0         +0.182 slow  0         0       87c728e's flow with SRAM pin buffers (593); no
+                                                        +0.049 fast                     SRAM data pin over; 1 A_ADDR slew, 6 cap over
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,
 `routing and ECO <routing.rst>`_, `first full pass <full_pass.rst>`_, `sign-off <signoff.rst>`_,
 `estimates against extraction <correlation.rst>`_, `demapper lanes in one band <placement_bands.rst>`_,
 `clock gates and SRAM lead <clock_gates.rst>`_, `the odd-b netlist through routing <odd_b_layout.rst>`_,
-`flow timing against sign-off <extraction_gap.rst>`_.
+`flow timing against sign-off <extraction_gap.rst>`_,
+`slew, capacitance and the trunk <electrical.rst>`_.
 The sign-off rows give signoff's own figures (each corner in a session of its own); the others
 are the flow's, with both corners in one session.

@@ -1,5 +1,59 @@
+Sign-off of the odd-b netlist
+=============================
+
+signoff-3 is ``signoff run signoff/basslet_deint.toml --record`` on the final views of eco-11, in
+an incremental build of the present netlist (RTL ``cd44832``): synthesis to the clock tree on
+``33220d0``, routing on ``c8f3276``, the ECO round and the final stage on ``9cb9c44``, the final
+stage reading a run-time Liberty with the diode's fanout load at 0 as flow/setup.tcl of
+``87c728e`` writes it. It is not ``make signoff`` from a clean checkout, and it ran in a second
+work tree, where the lock has no shared copy to compare with (``N/A lock``). Every group ran, in
+both modes at the slow, typical and fast corners, and the project's own checks ran beside it
+(``make own-checks``, with the electromigration check again once the IR drop was written). It
+took 2 h 21 min.
+
+Result by class
+---------------
+
+The verdict line::
+
+    SIGNOFF OPEN basslet_deint (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Passed: design, size, bench (16 of 16), coverage, mutants, gatesim, equiv, rtl, structure (four
+unread sample LSBs listed), crossings, placement, macros, grid, routing, antenna, parasitics,
+corners, slack, clocks, sdc, constrained, exceptions, power, ir, lvs and drc (0 violations, 8,428 s). From the
+figures: ``setup_slack_ns=0.13931 hold_slack_ns=0.006131 power_mw=18.81 synth_cells=31197``, 49,636 placed cells, port skew 0.138 ns, clock-pin slew 54 ps at typical; rtl is ``not a full proof: 118 of 19199 compare points rest on 20000 random cycles`` (lane products of the demapper). IR drop 0.14% on VDD and 0.15% on VSS against 3%.
+
+Open, in signoff/pending with its cause: electrical, 2 slew and 5 capacitance pins at slow, every
+one an SRAM data pin whose first load was placed 180 to 254 um away (runs/electrical.rst)::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_tab_bs.u_macro/A_DIN[48] 0.6994 ns (at most 0.5952),
+         u_di_1.u_macro/A_DIN[13] 0.6059 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_di_1.u_macro/A_DOUT[28] 71.62 fF (at most 64),
+         u_di_1.u_macro/A_DOUT[55] 68.96 fF (at most 64)
+    note: antenna diodes count as capacitance, and not as fanout
+
+Own checks on the same views: power feed points, floorplan targets, scan shift through all nine
+chains, the four-state run of the final netlist, tone-order latency on the RTL and on the final
+netlist (6 cycles), throughput on the final netlist (1,945 cycles a symbol, BENCH PASS after 17
+minutes), TopMetal2 and SRAM clock lead (0.979 to 1.099 ns), electromigration (worst 0.417 of a
+limit) and clock skew (``clk`` spread 0.356 ns slow, 0.128 ns fast) pass.
+
+================================  ======================  ======================
+figure                            layout-10 (route-10)    signoff-3 (eco-11)
+================================  ======================  ======================
+setup at slow, func               +0.432 ns               +0.139 ns
+setup at slow, shift              +1.886 ns               +1.592 ns
+hold, worst                       +0.043 ns               +0.006 ns
+port skew                         0.206 ns                0.138 ns
+slew / capacitance pins over      674 / 99                2 / 5
+router violations, opens          0, 0                    0, 0
+DRC, LVS                          not run                 clean, clean
+================================  ======================  ======================
+
+Not run on these views: ``make timing-sim`` (about two hours a run) and a clean ``make signoff``.
+
 Sign-off of the first full pass
-===============================
+-------------------------------
 
 signoff-2 is ``make signoff`` on commit c7ea1ed (RTL 5f0bea0): the flow to GDS with one ECO
 round (eco-5), then ``signoff run signoff/basslet_deint.toml --record``, every group in both
@@ -9,7 +63,7 @@ command's output, committed as written). The lines quoted below are
 the tool's own.
 
 Result by class
----------------
+~~~~~~~~~~~~~~~
 
 Passed on eco-5's views (apart from stale rows of signoff/pending, which still said that the
 checks had not run):
@@ -59,7 +113,7 @@ figures (runs/signoff.csv) include ``power_mw=16.336``, ``setup_slack_ns=-0.3304
 ``hold_slack_ns=0.026458`` and ``cell_area_um2=6.3347e+05``. It took 2 h 8 min.
 
 The project's own checks
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run by ``make own-checks`` on the same final views:
 
@@ -85,7 +139,7 @@ tests/own/em_over and tests/own/em_novia. The feed-point check was seen to fail 
 on the bad inputs under tests/own and tests/faults when they were written.
 
 eco-6: a second ECO round
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO stage of 75d4221 run again on eco-5's database (``ECO_FROM=eco``): it routed the open
 net and five other new nets (``ECO: 5 nets without guides put in the route``), added 61 cells and

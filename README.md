@@ -11,53 +11,56 @@ RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, which replace the withdrawn 2048x64 macr
 
 ![Routed layout, cells coloured by unit](runs/final.png)
 
-The picture shows the routed layout of the present netlist (run route-10, final views written
-from it): the eight SRAMs in two columns, the two demapper lanes (red and blue) filling the north
-band, the symbol-buffer write registers and the reader in channel C, the packer, deinterleaver
-and framer in the spine and the south band, and filler in grey. The pass-through trunk, which
-runs on TopMetal1 over the east column between its register stages at the north and south edges,
-is not drawn in this picture. runs/units.png is the same colouring on the placed design (place-9).
+The picture shows the routed layout of the present netlist (run final-11, the final views of the
+first ECO round): the eight SRAMs in two columns, the two demapper lanes (red and blue) filling
+the north band, the symbol-buffer write registers and the reader in channel C, the packer,
+deinterleaver and framer in the spine and the south band, and filler in grey. The pass-through
+trunk, which runs on TopMetal1 over the east column between its register stages at the north and
+south edges, is not drawn in this picture. runs/units.png is the same colouring on the placed
+design of an earlier run (place-9).
 
-The design is **not signed off**. Since the last full sign-off (run signoff-2 on commit `c7ea1ed`,
-runs/signoff.rst) the demapper has gained G.9701's odd-b constellations (30,968 cells at
-synthesis), and the back end was reworked at the three causes that run found: the lanes are held
-in the north band, the global-route estimate is fitted to extraction, and every clock gate is
-copied per group of registers with one buffer below it. The new netlist has been taken through
-detailed routing (run route-10, commit `a7daa9a`); the ECO rounds, the whole `signoff run` and
-`make signoff` have not been run on it. The items still open are in signoff/pending.
+The design is **not signed off**. The whole `signoff run` on the present netlist (run signoff-3,
+on the final views of eco-11, built incrementally from commits `33220d0` to `9cb9c44`) ended
+SIGNOFF OPEN, with 27 checks passed, DRC and LVS among them. Every check passed except electrical, which has 2 slew and 5 capacitance misses at
+slow on SRAM pins whose first load sits 180 to 254 um from the pin. `make signoff` from a clean
+checkout has not been run on this netlist. The items still open are in signoff/pending.
 
 ## Targets and results
 
-Each figure names its run and commit; the run records are in runs/. Rows marked signoff-2 are
-from the earlier netlist (RTL `5f0bea0`, commit `c7ea1ed`) and have not been repeated on the
-present one.
+Each figure names its run and commit; the run records are in runs/. The back-end rows come from
+one build of the present netlist (RTL `cd44832`): synthesis to the clock tree on `33220d0`,
+routing on `c8f3276` (route-11), one ECO round on `9cb9c44` (eco-11), the final views of that
+round (final-11) and the whole sign-off run on them (signoff-3). The flow has changed since in
+ways that this build does not show (see Status).
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL. Final netlist of route-10 in Icarus without delays: 1,945 cycles, BENCH PASS | `make test` on `61fcb6a`; `scripts/netlist_throughput` on route-10 |
-| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 15 cases) | `make test` on `61fcb6a` |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses | `make test` on `61fcb6a` |
-| coverage | 90% lines and branches | 100% lines, 99.18% branches | `make test` on `61fcb6a` |
-| cells | about 30,000 (the lock allows 44,000) | 30,968 at synthesis (5,489 flops) | synth-4, `747c255` |
-| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen; 54.42% at the floorplan with the odd-b netlist | synth-4, `make floorplan` |
-| setup, slow | met in both modes | +0.432 ns in `func`, +1.886 ns in `shift` (signoff's own extraction and timing); +0.031 ns in the flow | layout-10 on route-10, `a7daa9a` |
-| hold | met at slow and fast | +0.188 ns slow, +0.043 ns fast (worst over both modes) | layout-10 |
-| port skew | 0.5 ns (signoff's bar) | 0.206 ns | layout-10 |
-| clock skew | (none given) | register arrival spread 0.453 ns at slow, 0.161 ns at fast in `clk`; 0.022 ns in `ring_clk` | `scripts/clock_skew` on route-10 |
-| clock-pin slew | 150 ps at typical (signoff) | met: at most 61 ps at typical, 88 ps at slow | layout-10, final stage |
-| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.935 to 1.088 ns after routing (1.032 to 1.105 ns after the tree) | `scripts/check_layout` on route-10, cts-10 |
-| slew, capacitance | the Liberty limits | **missed**: 674 slew and 99 capacitance pins over at slow (clock-gate copies' test_mode and enable nets, trunk first stage); no ECO round yet | layout-10 |
-| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | layout-10 |
-| global route | no overflow, trunk on TopMetal1 over the east column | 0 overflow in the main pass; 128 of 129 trunk nets over the east column, 1 let over the west column in the trunk pass | route-10 |
-| equivalence, structure, crossings | proved, clean | pass, with the clock-gate copies | layout-10 |
-| scan | shift through every chain | 9 chains (8 in `clk`, 1 of 104 flops in `ring_clk`) shift through on the routed netlist | `scripts/scan_shift` on route-10 |
-| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL: every bench run, every cycle at every port (`make test`). Final netlist with routed delays (SDF, Icarus): workload at slow with inputs at the end of their budgets and at fast with inputs at their start, each 185,390 of 185,390 cycles, 11 symbols, 14,583 LDPC words and 1,943 ring responses compared, 0 violations of the script's own 10,835 setup and hold windows; both slowed-flop copies fail as they must. These runs were on eco-5's views of the earlier netlist (`c7ea1ed`), not on the present one, and the SDF carries no derate or uncertainty | `make timing-sim` (`scripts/timing_sim`) |
-| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist of route-10 | `scripts/latency`, `scripts/latency --netlist` on route-10 |
+| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | `make test` on `1681c74`; `scripts/netlist_throughput` on final-11 |
+| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 16 cases) | `make test` on `1681c74`, signoff-3 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses | signoff-3 |
+| coverage | 90% lines and branches | 100% lines, 99.18% branches | signoff-3 |
+| cells | about 30,000 (the lock allows 44,000) | 31,205 at synthesis (5,486 flops); 49,636 placed, with the tree, repair and 3,742 fanout buffers that the flow no longer adds | synth-5 (`cd44832`), signoff-3 |
+| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen | floorplan check on final-11 |
+| setup, slow | met in both modes | +0.139 ns in `func`, +1.592 ns in `shift` (signoff's own extraction and timing); the flow reads the same | signoff-3 |
+| hold | met at slow and fast | +0.114 ns slow, +0.046 ns typical, +0.006 ns fast (worst over both modes) | signoff-3 |
+| port skew | 0.5 ns (signoff's bar) | 0.138 ns | signoff-3 |
+| clock skew | (none given) | register arrival spread 0.356 ns at slow, 0.128 ns at fast in `clk`; 0.048 and 0.018 ns in `ring_clk` | `scripts/clock_skew` on final-11 |
+| clock-pin slew | 150 ps at typical (signoff) | met: at most 54 ps at typical | signoff-3 |
+| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.979 to 1.099 ns | `scripts/check_layout` on final-11 |
+| slew, capacitance | the Liberty limits | **missed** on 7 SRAM pins at slow: `A_DIN` slew 0.606 and 0.699 ns against 0.595, `A_DOUT` load up to 71.6 fF against 64 (674 and 99 pins over in layout-10 before the fixes of runs/electrical.rst) | signoff-3 |
+| fanout | 8 (Liberty) | met | signoff-3 |
+| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | signoff-3 |
+| trunk | 129 nets on TopMetal1 over the east column | 129 of 129 in the global routes, no overflow | grt-11, route-11 |
+| equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | signoff-3 |
+| scan | shift through every chain | 9 chains (8 in `clk`, 1 of 104 flops in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-11 |
+| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (signoff-3's bench and gatesim). With routed delays (SDF, Icarus): the workload passed at slow and fast on eco-5's views of the earlier netlist (`c7ea1ed`); on route-10's views case `double_drop` passes at slow with late inputs (22,905 cycles, 0 timing-check violations). `make timing-sim` has not been run on final-11 (about 2 hours a run) | signoff-3; `scripts/timing_sim` at `386b08f` |
+| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-11 |
 | pass-through | exactly 2 cycles | checked every cycle by the bench | bench, all runs |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.19% on VDD (2.25 mV), 0.16% on VSS | signoff-2 |
-| electromigration | the technology LEF's DC limits | at most 0.437 of the Metal1 limit | `scripts/em_check`, signoff-2 |
-| DRC, LVS | clean | DRC clean; LVS: one open net of the ECO round (since fixed), the other items pass | signoff-2 |
-| power | (none given) | 16.3 mW at typical on the bench workload | signoff-2 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% on VDD, 0.15% on VSS (1.76 mV) | signoff-3 |
+| electromigration | the technology LEF's DC limits | at most 0.417 of a limit (Metal1) | `scripts/em_check` on signoff-3 |
+| DRC, LVS | clean | DRC clean (0 violations), LVS clean | signoff-3 |
+| power | (none given) | 18.8 mW at typical on the bench workload (9.3 mW of it in the clock network) | signoff-3 |
+| hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written and read back clean, parasitics included | `make views`, `scripts/check_views` on final-11 |
 
 ## Using the repository
 
@@ -141,25 +144,23 @@ flow/order_liberty.py then puts the pins in the order of the interface (clocks, 
 FEQ, pass-through, LDPC, ring, scan) with buses kept whole. The SDC of each mode is the mode's
 constraints as OpenROAD read them on the final layout, with every port budget tied to the
 register clock pin that is nearest the mean arrival at all three corners, so it needs no
-sign-off helper. The results below are from eco-5's final database (commit `c7ea1ed`), the one
-that signoff-2 judged.
+sign-off helper. The results below are from final-11's database (the first ECO round of the
+present netlist), written and read back outside make in the build of signoff-3.
 
 | view | file under build/views | read back by | result |
 |---|---|---|---|
-| layout | basslet_deint.gds, the final stage's stream | KLayout | one top cell, basslet_deint, with the die's extent (0, 0 to 1,951.20, 2,536.38 um), 22 layers and no shape on TopVia2 or TopMetal2 |
+| layout | basslet_deint.gds, the final stage's stream | KLayout | one top cell, basslet_deint, with the die's extent (0, 0 to 1,951.20, 2,536.38 um) and no shape on TopVia2 or TopMetal2 |
 | abstract | basslet_deint.lef | OpenROAD `read_lef` | class BLOCK of the die's size, 493 port bits each on its edge and layer, 16 VDD and 16 VSS straps on TopMetal1 at 39.6 + 120 k and 99.6 + 120 k um, obstructions on Metal1 to Metal5 and TopMetal1 and nothing on TopMetal2 |
-| timing models | basslet_deint_slow.lib, basslet_deint_typ.lib, basslet_deint_fast.lib | OpenSTA `read_liberty` | 29 pins and buses in the interface order, VDD and VSS as pg_pin, 245 setup, 241 hold and 246 clock-to-output arcs, `clk` to `ldpc_valid` 3.833, 2.474 and 1.500 ns at slow, typical and fast |
-| netlist | basslet_deint.v | OpenSTA, with the SPEF and SDC | 35,935 instances, 493 ports, linked without a warning |
-| netlist with supplies | basslet_deint.pwr.v | OpenROAD, against the kit's LEF | 193,191 instances with the fill, all 386,390 supply pins on VDD or VSS |
-| parasitics | basslet_deint.slow.spef, basslet_deint.typ.spef, basslet_deint.fast.spef | OpenSTA `read_spef` | **fails** on `eco_clock_delay3_out`, which has no parasitics (the open net of signoff-2, in signoff/pending). Every other loaded net is annotated |
-| constraints | basslet_deint.func.sdc, basslet_deint.shift.sdc | OpenSTA `read_sdc` | read without a warning and `check_setup` clean. `func` setup -0.651, +2.491, +3.624 ns and hold +0.084, -0.010, +0.031 ns at slow, typical and fast. `shift` setup +1.264, +4.406, +6.727 ns, hold as in `func` |
+| timing models | basslet_deint_slow.lib, basslet_deint_typ.lib, basslet_deint_fast.lib | OpenSTA `read_liberty` | 29 pins and buses in the interface order, VDD and VSS as pg_pin, 241 setup, 237 hold and 246 clock-to-output arcs, `clk` to `ldpc_valid` 3.966, 2.428 and 1.572 ns at slow, typical and fast |
+| netlist | basslet_deint.v | OpenSTA, with the SPEF and SDC | 49,644 instances, 493 ports, linked without a warning |
+| netlist with supplies | basslet_deint.pwr.v | OpenROAD, against the kit's LEF | 200,363 instances with the fill, all 400,734 supply pins on VDD or VSS |
+| parasitics | basslet_deint.slow.spef, basslet_deint.typ.spef, basslet_deint.fast.spef | OpenSTA `read_spef` | every loaded net annotated in both modes |
+| constraints | basslet_deint.func.sdc, basslet_deint.shift.sdc | OpenSTA `read_sdc` | read without a warning and `check_setup` clean in both modes |
 
-The typical hold figure of -0.010 ns is a scan-data pin (SCD) in a lane of the demapper, timed
-with the flow's parasitics, which are the nominal extraction scaled by corner. Sign-off extracts
-its own and found hold met at every corner. `make views-check-fault` makes a Liberty file cut off
-after 100,000 bytes and a copy of the GDS with one TopMetal2 box (tests/faults/topmetal2_shape.py)
-under build/faults, and passes only if the read-back rejects both (OpenSTA reports a `syntax error` at
-line 4297, KLayout one shape on TopMetal2).
+`make views-check-fault` makes a Liberty file cut off after 100,000 bytes and a copy of the GDS
+with one TopMetal2 box (tests/faults/topmetal2_shape.py) under build/faults, and passes only if
+the read-back rejects both (OpenSTA reports a `syntax error` at line 4297, KLayout one shape on
+TopMetal2).
 
 ## Layout of the repository
 
@@ -179,9 +180,11 @@ line 4297, KLayout one shape on TopMetal2).
 
 **RTL freeze.** The RTL was frozen at commit `5f0bea0` with the outline that 52% utilization gave:
 a die of 1,951.20 x 2,536.38 um (core 1,932.00 x 2,521.26 um). The outline stays fixed in
-flow/settings.tcl, and the floorplan check holds the die to it. The one change since then is the
+flow/settings.tcl, and the floorplan check holds the die to it. Two changes came since then: the
 demapper's odd-b constellations (commits `31544a1` and `747c255`), which a design review asked
-for because the requirements call for the G.fast constellations of 1 to 12 bits.
+for because the requirements call for the G.fast constellations of 1 to 12 bits, and the
+demapper dropping bit 0 of each sample before its shift (`cd44832`), where synthesis had kept
+one such bit through three registers that fed no LLR.
 
 **Odd bit counts.** For odd b the specification (section Demapper) gives the G.9701
 constellations (b = 1, the 8-point b = 3 and the cross constellations from b = 5) with exact
@@ -197,11 +200,23 @@ its review are in doc/design_review.rst.
 judged before detailed routing: the demapper lanes are fenced in the north band during the first
 global placement pass (runs/placement_bands.rst), the global-route estimate uses layer RC fitted
 to extraction (runs/correlation.rst), and the clock gates are copied per group of at most 16
-registers with the SRAM clock lead set in the tree (runs/clock_gates.rst). The odd-b netlist, through
-detailed routing without an ECO round (route-10), met setup and hold at slow and fast in both
-modes in signoff's own timing (run layout-10), with the SRAM lead in the band and port skew at
-0.206 ns. Its open class is electrical: the clock-gate copies' test_mode and enable nets are not
-buffered again after the copies are made, and the ECO round that repairs them has not yet run.
+registers with the SRAM clock lead set in the tree (runs/clock_gates.rst). The electrical misses
+that followed were fixed at their causes (runs/electrical.rst): the copies' `test_mode` and
+enable nets are buffered with the case analysis lifted, a buffer beside each first-stage trunk
+register drives the trunk, and the route stage repairs slew and capacitance on global-route
+parasitics. The trunk pass keeps all 129 nets over the east column. The flow now times with the
+cell Liberty and corner scaling that sign-off uses, and its slack agrees with sign-off's to
+0.1 ps on route-10 (runs/extraction_gap.rst), so the ECO round repairs with no margin.
+
+**Since signoff-3.** The build of signoff-3 still had a fanout margin of 6 (3,742 buffers at the
+tree stage) and counted antenna diodes as loads. Both are gone from the flow (`87c728e`), the
+ECO round now repairs with no margin (`2b16e9e`), and the route stages delete their earlier
+congestion reports. A second ECO round on eco-11 (eco-12, no margin) did not clear the SRAM
+pins, since no buffer can shorten the wire to a load 180 to 254 um away. The placement stage
+now gives each SRAM data pin whose nearest cell is over 60 um away a buffer of its own
+(`88d1d28`); a trial route of that flow (route-13) has no SRAM data pin over its limit and leaves
+seven small misses for the ECO round (runs/electrical.rst). A clean `make signoff` of the present
+flow is the next run.
 
 The design is flat, so flat timing across a hierarchy does not arise. Open items, with their
 figures and causes, are in signoff/pending.
@@ -221,13 +236,14 @@ figures and causes, are in signoff/pending.
 - The b = 3 labels and the cross table of the odd-b constellations were typed in from the
   standard's constellation mapper clause; no copy of the standard is at hand to check them
   against, and the model's selftest checks only that they are consistent (distinct points, the
-  cross shape).
-- The routed database has not been through the ECO rounds, the final views or the whole
-  sign-off with the present netlist and flow; the figures above say which run each comes from.
-- The global-route estimate is fitted to one routed database (route-5); it was within 0.3 ns of
-  extraction on 17 of the 20 worst paths there, and route-10 is its first check on another.
-- The clock-gate copies that the tree stage makes have not yet been through sign-off's
-  equivalence and structure checks.
+  cross shape). The far-end model of run `farend` has its own copy of the same tables, so it
+  checks the RTL against them, not them against the standard.
+- The timing simulation (`make timing-sim`) has not been run on the present netlist's final views.
+  After the bench gained its macro-watch package the script first ran with that package at
+  Icarus's default timescale of 1 s, which rounded every SDF wire delay to whole seconds; that is
+  fixed (`386b08f`), and only case `double_drop` at slow has passed since.
 - No run brings two queue events at the edge where a full reader queue retires its head. The
   reference model does not decide that case, so no case is generated for it.
-
+- The flow and sign-off time with the cell Liberty of the OpenROAD platform (release 0.1.3).
+  The kit's libs.ref has release 0.1.4, whose input-pin capacitance ranges read route-10 about
+  0.4 ns worse at slow (runs/extraction_gap.rst).
