@@ -21,8 +21,9 @@ design of an earlier run (place-9).
 
 The design is **not signed off**. The whole `signoff run` on the present netlist (run signoff-3,
 on the final views of eco-11, built incrementally from commits `33220d0` to `9cb9c44`) ended
-SIGNOFF OPEN, with 27 checks passed, DRC and LVS among them. Every check passed except electrical, which has 2 slew and 5 capacitance misses at
-slow on SRAM pins whose first load sits 180 to 254 um from the pin. `make signoff` from a clean
+SIGNOFF OPEN, with 27 checks passed, DRC and LVS among them. Every check passed except
+electrical, which has 2 slew and 5 capacitance misses at slow on SRAM pins whose first load sits
+180 to 254 um from the pin. `make signoff` from a clean
 checkout has not been run on this netlist. The items still open are in signoff/pending.
 
 ## Targets and results
@@ -57,7 +58,7 @@ ways that this build does not show (see Status).
 | tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-11 |
 | pass-through | exactly 2 cycles | checked every cycle by the bench | bench, all runs |
 | static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% on VDD, 0.15% on VSS (1.76 mV) | signoff-3 |
-| electromigration | the technology LEF's DC limits | at most 0.417 of a limit (Metal1) | `scripts/em_check` on signoff-3 |
+| electromigration | the technology LEF's DC limits | at most 0.417 of a limit | `scripts/em_check` on signoff-3 |
 | DRC, LVS | clean | DRC clean (0 violations), LVS clean | signoff-3 |
 | power | (none given) | 18.8 mW at typical on the bench workload (9.3 mW of it in the clock network) | signoff-3 |
 | hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written and read back clean, parasitics included | `make views`, `scripts/check_views` on final-11 |
@@ -67,7 +68,9 @@ ways that this build does not show (see Status).
 Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
 Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`. Nothing of the PDK is copied into the repository; the
-flow's setup stage makes a run-time copy under build/ without the 2048x64 macro.
+flow's setup stage makes a run-time copy under build/ without the 2048x64 macro. The cell
+Liberty of that copy comes from the OpenROAD platform in `$FLOW_HOME`, the release that sign-off
+times with, with the antenna diode's fanout load set to 0 as sign-off counts it.
 
 The test command, which CI runs through `.ci/run`:
 
