@@ -6,7 +6,7 @@ an incremental build of the present netlist (RTL ``cd44832``): synthesis to the 
 ``33220d0``, routing on ``c8f3276``, the ECO round and the final stage on ``9cb9c44``, the final
 stage reading a run-time Liberty with the diode's fanout load at 0 as flow/setup.tcl of
 ``87c728e`` writes it. It is not ``make signoff`` from a clean checkout, and it ran in a second
-work tree, where the lock has no shared copy to compare with (``N/A lock``). Every group ran, in
+work tree, where the lock check found no locked copy to compare with (``N/A lock``). Every group ran, in
 both modes at the slow, typical and fast corners, and the project's own checks ran beside it
 (``make own-checks``, with the electromigration check again once the IR drop was written). It
 took 2 h 21 min.
