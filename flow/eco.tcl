@@ -92,6 +92,55 @@ puts "ECO: $unguided nets without guides put in the route"
 set eco_margin 0.0
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin
+
+# Drivers over their limits get the next drive strength
+# With parasitics read from SPEF, repair_design finds the pins over their
+# limits but makes no move (route-14: 1 slew and 7 capacitance pins found,
+# nothing changed), so each driver of such a pin is upsized here.
+proc stronger_master {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> family strength]} { return "" }
+  set best ""
+  foreach cell [get_lib_cells */${family}_*] {
+    if {![regexp "^${family}_(\\d+)\$" [get_name $cell] -> size] || $size <= $strength} continue
+    if {[get_property $cell dont_use]} continue
+    if {$best eq "" || $size < $best} { set best $size }
+  }
+  return [expr {$best eq "" ? "" : "${family}_$best"}]
+}
+set over_pins {}
+set over_drivers {}
+foreach corner {slow fast} {
+  set file $out/over_limit_$corner.rpt
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -max_capacitance -violators -corner $corner
+  sta::redirect_file_end
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
+    dict set over_pins $name 1
+    set pin [get_pins $name]
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin { dict set over_drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+  }
+  close $channel
+}
+set counted [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {[dict size $over_pins] != $counted} {
+  utl::error FLW 50 "[dict size $over_pins] pins in the over-limit reports, $counted counted"
+}
+foreach instance [dict keys $over_drivers] {
+  set master [get_property [get_cells $instance] ref_name]
+  set stronger [stronger_master $master]
+  if {$stronger eq ""} {
+    puts "ECO: $instance ($master) has no stronger cell, left over its limit"
+    continue
+  }
+  puts "ECO: $instance $master -> $stronger"
+  replace_cell $instance $stronger
+}
+puts "ECO: [dict size $over_pins] pins over their limits, [dict size $over_drivers] drivers"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $eco_margin -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $max_buffer_percent
@@ -128,7 +177,9 @@ global_route -end_incremental -congestion_report_file $out/congestion.rpt
 # (DRT-1231).
 # With no edit at all, the routed wires stay as they are.
 set route_options [list -output_drc $out/drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1]
-if {$touched > 0} {
+# An antenna violation that the route stage left also needs the reroute.
+set antenna_nets [check_antennas]
+if {$touched > 0 || $antenna_nets > 0} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
