@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 # Stamps are kept, so that a stage reruns only when an input changes
 .SECONDARY:
-.PHONY: all setup synth floorplan pdn place grt scan cts route eco eco2 final views views-check views-check-fault netlist-checks-fault picture check_floorplan check_floorplan_fault early ci-flow test signoff own-checks timing-sim cases clean FORCE
+.PHONY: all setup synth floorplan pdn place grt scan cts route eco eco2 antenna final views views-check views-check-fault netlist-checks-fault picture check_floorplan check_floorplan_fault early ci-flow test signoff own-checks timing-sim cases clean FORCE
 
 all: grt picture
 
@@ -165,11 +165,20 @@ build/eco2/$(DESIGN).odb: build/stamps/eco2
 	ECO_FROM=eco ECO_OUT=eco2 $(OPENROAD_RUN) -log build/eco2/eco.log flow/eco.tcl > /dev/null
 eco2: build/eco2/$(DESIGN).odb
 
-build/stamps/final: build/eco2/$(DESIGN).odb flow/final.tcl $(BACKEND) FORCE
+# Antenna repair on the second round's database
+build/stamps/antenna: build/eco2/$(DESIGN).odb flow/antenna.tcl $(BACKEND) FORCE
+	$(stamp)
+build/antenna/$(DESIGN).odb: build/stamps/antenna
+	@mkdir -p $(@D)
+	$(OPENROAD_RUN) -log build/antenna/antenna.log flow/antenna.tcl > /dev/null
+	@grep "^antenna nets over" build/antenna/antenna.log
+antenna: build/antenna/$(DESIGN).odb
+
+build/stamps/final: build/antenna/$(DESIGN).odb flow/final.tcl $(BACKEND) FORCE
 	$(stamp)
 build/final/$(DESIGN).odb: build/stamps/final
 	@mkdir -p $(@D)
-	FINAL_FROM=eco2 $(OPENROAD_RUN) -log build/final/final.log flow/final.tcl > /dev/null
+	FINAL_FROM=antenna $(OPENROAD_RUN) -log build/final/final.log flow/final.tcl > /dev/null
 final: build/final/$(DESIGN).odb
 
 # Hand-off views from the final database, under build/views

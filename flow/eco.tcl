@@ -128,7 +128,7 @@ foreach corner {slow fast} {
 }
 set counted [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {[dict size $over_pins] != $counted} {
-  utl::error FLW 50 "[dict size $over_pins] pins in the over-limit reports, $counted counted"
+  utl::error FLW 51 "[dict size $over_pins] pins in the over-limit reports, $counted counted"
 }
 foreach instance [dict keys $over_drivers] {
   set master [get_property [get_cells $instance] ref_name]
