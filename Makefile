@@ -281,11 +281,12 @@ netlist-checks-fault: build/final/$(DESIGN).v tests/own/late_reader.sed
 
 # Timing simulation of the final netlist with the routed design's delays, not run by CI (hours).
 # The workload runs at slow with every input at the end of its budget and at fast with every
-# input at its start. Two copies with one pass-through flop slowed must fail: past the period
-# (a wrong word at the port) and into the next flop's setup window (a timing-check violation).
+# input at its start. Two copies with one pass-through flop made late must fail: its data 1 ns
+# past the next flop's clock edge (a wrong word at the port), and in the middle of that flop's
+# setup window (a timing-check violation). The script takes the extra delay from the path's slack.
 TIMING_SIM_FLOP := u_passthru.first_data[0]_reg
 TIMING_SIM_RUNS := "--corner slow --inputs late" "--corner fast --inputs early" \
-  "--corner slow --inputs late --scale $(TIMING_SIM_FLOP)=10" "--corner slow --inputs late --scale $(TIMING_SIM_FLOP)=8 --stop-at-violation"
+  "--corner slow --inputs late --late $(TIMING_SIM_FLOP)=past" "--corner slow --inputs late --late $(TIMING_SIM_FLOP)=setup --stop-at-violation"
 
 timing-sim:
 	@mkdir -p build/timing_sim; set -f; index=0; \
@@ -294,8 +295,8 @@ timing-sim:
 	done; wait; set +f; cat build/timing_sim/run_[1-4].txt; rc=0; \
 	grep -q "^PASS" build/timing_sim/run_1.txt || rc=1; \
 	grep -q "^PASS" build/timing_sim/run_2.txt || rc=1; \
-	grep -q "^FAIL.*first mismatch: cycle" build/timing_sim/run_3.txt || { echo "no mismatch with the flop slowed past the period"; rc=1; }; \
-	grep -q "^FAIL.* [1-9][0-9]* timing-check violations" build/timing_sim/run_4.txt || { echo "no violation with the flop slowed into setup"; rc=1; }; \
+	grep -q "^FAIL.*first mismatch: cycle" build/timing_sim/run_3.txt || { echo "no mismatch with the flop late past the edge"; rc=1; }; \
+	grep -q "^FAIL.* [1-9][0-9]* timing-check violations" build/timing_sim/run_4.txt || { echo "no violation with the flop late into setup"; rc=1; }; \
 	exit $$rc
 
 # Sources, bench and mutants, the test command of the README
