@@ -65,6 +65,17 @@ signoff-3  9cb9c44     sign-off    +0.139     0         +0.006 fast  .         0
                                                                                         2 slew / 5 cap on SRAM pins; 49,636 cells, 59.8%
 route-13   88d1d28     detailed    +0.002     0         +0.182 slow  0         0       87c728e's flow with SRAM pin buffers (593); no
                                                         +0.049 fast                     SRAM data pin over; 1 A_ADDR slew, 6 cap over
+route-14   c59cd9d     detailed    +0.002     0         +0.182 slow  0         0       build from an empty folder; estimate -0.138;
+                                                        +0.049 fast                     1 slew, 7 cap over; 1 antenna net left
+eco-14     224d72a     ECO round   -0.042     -0.042    +0.162 slow  0         0       6 flops and 2 buffers upsized; full detailed route
+                                                        +0.057 fast
+eco2-14    224d72a     ECO round   +0.180     0         +0.170 slow  0         0       1 resize for setup, 3 drivers upsized; 1 antenna
+                                                        +0.055 fast                     net left after two rounds
+diodes-14  217e8e8     antenna     .          .         .            .         0       4 diodes in 4 rounds, no antenna net
+final-14   217e8e8     final       +0.180     0         +0.170 slow  .         .       no slew, cap or fanout pin over (flow's timing)
+                                                        +0.055 fast
+signoff-4  d6dbc00     sign-off    +0.180     0         +0.055 fast  .         0       final-14: SIGNOFF PASS; 46,206 cells, 59.2%;
+                                                                                        own checks pass
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,

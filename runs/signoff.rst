@@ -1,6 +1,111 @@
 Sign-off of the odd-b netlist
 =============================
 
+signoff-4: the present flow from an empty build
+-----------------------------------------------
+
+signoff-4 is ``signoff run signoff/basslet_deint.toml --record`` on final-14, a build of RTL
+``cd44832`` that began in an empty build folder at ``c59cd9d``. Synthesis, floorplan, placement
+(with the SRAM pin buffers of ``88d1d28``), scan, tree and route ran there as ``make signoff``
+started them. Two faults of the ECO stage then showed, and make went on from the stage that each
+fix changed. Every stage before it had the same inputs in both commits, and route-14 came out
+with the same figures as the trial route-13 of ``88d1d28``. The run itself was started by
+``make signoff`` at ``d6dbc00``, with the final views up to date, and ``make own-checks`` ran
+beside it.
+
+The ECO round made no move. With parasitics read from SPEF, ``repair_design`` found the pins over
+their limits and changed nothing (the first eco-14 log, at ``c59cd9d``)::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+        final |     +0.0% |       0 |       0 |             9 |         0
+    [INFO RSZ-0034] Found 1 slew violations.
+    [INFO RSZ-0036] Found 8 capacitance violations.
+    ECO: 0 cells added, 0 nets touched
+    ECO: nothing changed, the routing stands
+
+and, with nothing changed, kept the route stage's one antenna net. The round now reads the pins
+over their limits from the timer's own report at slow and fast and gives each driver the next
+drive strength of its family (``224d72a``). eco-14 upsized six ``demap_word`` registers (310 to
+330 fF of load against 300) and two buffers, one of them the driver of ``u_sb_o1`` A_ADDR[9]
+(0.62 ns against 0.595), then rerouted every net. eco2-14 found three more such drivers after that
+route, and a setup miss of -0.042 ns on ``u_reader.position[10]_reg/D`` that one resize cleared.
+
+One antenna net stayed. ``u_reader.e1_count[1]`` runs on Metal2 to ``u_reader.e2_count[1]_reg/D``
+with a cumulative ratio of 477 against 200; the route stage and each ECO round left it after
+their two repair rounds. A stage of its own (flow/antenna.tcl, ``217e8e8``) repairs on the routed
+database and routes only the nets that the diodes touch, up to six rounds. On eco2-14 it took
+four rounds and four diodes (``antenna nets over after 4 rounds: 0``, 25 min).
+
+Result
+~~~~~~
+
+The verdict line::
+
+    SIGNOFF PASS basslet_deint: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``record`` is not applicable because the run wrote runs/signoff.csv (``--record``). The figures
+line::
+
+    bench_symbol_cycles=1945 synth_cells=31197 cell_area_um2=7.7318e+05 wire_length_um=3.1433e+06
+    power_mw=18.115 setup_slack_ns=0.17997 hold_slack_ns=0.055399 timed_endpoints=26797
+
+Setup is worst on the reader's read pointer to its position (``0.17997 ns, u_reader.read_pointer[0]_reg/Q
+to u_reader.position[10]_reg/D`` at slow in ``func``), hold at fast (+0.055 ns). Electrical
+passes at every corner with ``u_writer.demap_word1[8]_reg/Q 296.1 fF (at most 300)`` and
+``u_di_1.u_macro/A_DIN[1] 0.5342 ns (at most 0.5952)`` as the closest pins. The rtl check is
+still ``not a full proof: 118 of 19199 compare points rest on 20000 random cycles`` (lane
+products of the demapper), DRC ran 862 KLayout rules with no marker in 7,221 s (the SRAMs are
+black boxes and density was not checked), and the whole run took 2 h 1 min.
+
+================================  ======================  ======================
+figure                            signoff-3 (eco-11)      signoff-4 (final-14)
+================================  ======================  ======================
+setup at slow, func               +0.139 ns               +0.180 ns
+setup at slow, shift              +1.592 ns               +1.870 ns
+hold, worst                       +0.006 ns               +0.055 ns
+port skew                         0.138 ns                0.153 ns
+slew / capacitance pins over      2 / 5                   0 / 0
+router violations, opens          0, 0                    0, 0
+DRC, LVS                          clean, clean            clean, clean
+placed cells, utilization         49,636, 59.8%           46,206, 59.2%
+power at typical                  18.8 mW                 18.1 mW
+IR drop, VDD / VSS                0.14% / 0.15%           0.14% / 0.14%
+================================  ======================  ======================
+
+Own checks
+~~~~~~~~~~
+
+``make own-checks`` ran beside the sign-off on the same views, and the electromigration check
+again once the IR drop was written (it needs sign-off's current files, so its first try failed
+on missing files). All pass: power feed points, floorplan targets, scan shift through all nine
+chains (8 of 672 or 673 flops in ``clk``, 104 in ``ring_clk``), the four-state run, tone-order
+latency of 6 cycles on the RTL and on the final netlist, throughput on the final netlist
+(1,945 cycles a symbol, BENCH PASS after 13 minutes), TopMetal2 and SRAM clock lead (0.971 to
+1.067 ns), electromigration (worst 0.432 of the Metal1 limit, VDD) and clock skew (``clk``
+spread 0.423 ns at slow and 0.143 ns at fast, ``ring_clk`` 0.045 and 0.025 ns).
+
+Hand-off views and timing simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views views-check`` on final-14 ends ``check_views: PASS`` (46,214 instances, every loaded
+net annotated, ``clk`` to ``ldpc_valid`` 3.889 ns at slow), and ``make views-check-fault``
+rejects both bad views. The timing simulation's fault runs first scaled the delays of
+``u_passthru.first_data[0]_reg``, which no longer reached the next flop once a buffer beside it
+drove the trunk (path slack 8.9 ns). They now add the path's slack to its delays
+(``91fc8f3``). On final-14, with the workload case: the late copy fails at ``cycle 35:
+pt_out_data (valid 1) expected ...fbe got ...fbf`` and the setup copy with ``setup
+pt_out_data_0__reg/D at 356.109 ns: data 0.231 ns from the clock edge, limit 0.401 ns``. The two
+workload runs of ``make timing-sim`` (about 160 minutes each) were not run on final-14. On
+final-11's views, the previous database of the same RTL, both passed: 185,390 of 185,390 cycles,
+0 timing-check violations in 12,808 windows, ``symbol_cycles 1945`` at slow with late inputs and
+at fast with early inputs.
+
+Not done with this build: one ``make signoff`` from an empty build at a single commit, the
+workload runs of the timing simulation on final-14, and ``signoff run --release``.
+
+signoff-3: final views of eco-11
+--------------------------------
+
 signoff-3 is ``signoff run signoff/basslet_deint.toml --record`` on the final views of eco-11, in
 an incremental build of the present netlist (RTL ``cd44832``): synthesis to the clock tree on
 ``33220d0``, routing on ``c8f3276``, the ECO round and the final stage on ``9cb9c44``, the final
@@ -12,7 +117,7 @@ both modes at the slow, typical and fast corners, and the project's own checks r
 took 2 h 21 min.
 
 Result by class
----------------
+~~~~~~~~~~~~~~~
 
 The verdict line::
 

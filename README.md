@@ -11,57 +11,57 @@ RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, which replace the withdrawn 2048x64 macr
 
 ![Routed layout, cells coloured by unit](runs/final.png)
 
-The picture shows the routed layout of the present netlist (run final-11, the final views of the
-first ECO round): the eight SRAMs in two columns, the two demapper lanes (red and blue) filling
+The picture shows the routed layout of the present netlist (run final-14, the final views that
+signoff-4 judged): the eight SRAMs in two columns, the two demapper lanes (red and blue) filling
 the north band, the symbol-buffer write registers and the reader in channel C, the packer,
 deinterleaver and framer in the spine and the south band, and filler in grey. The pass-through
 trunk, which runs on TopMetal1 over the east column between its register stages at the north and
 south edges, is not drawn in this picture. runs/units.png is the same colouring on the placed
 design of an earlier run (place-9).
 
-The design is **not signed off**. The whole `signoff run` on the present netlist (run signoff-3,
-on the final views of eco-11, built incrementally from commits `33220d0` to `9cb9c44`) ended
-SIGNOFF OPEN, with 27 checks passed, DRC and LVS among them. Every check passed except
-electrical, which has 2 slew and 5 capacitance misses at slow on SRAM pins whose first load sits
-180 to 254 um from the pin. `make signoff` from a clean
-checkout has not been run on this netlist. The items still open are in signoff/pending.
+The whole `signoff run` on the present flow (run signoff-4, on final-14) ended **SIGNOFF PASS**
+with 29 checks passed and the project's own checks passing. Its build began in an empty build
+folder at `c59cd9d` and was continued from the ECO stage after two fixes to that stage
+(`224d72a`, `217e8e8`); the stages before it have the same inputs in all three commits. One
+`make signoff` from an empty build at a single commit and the release run (`signoff run
+--release`) have not been run yet, so no release is marked. signoff/pending lists nothing.
 
 ## Targets and results
 
 Each figure names its run and commit; the run records are in runs/. The back-end rows come from
-one build of the present netlist (RTL `cd44832`): synthesis to the clock tree on `33220d0`,
-routing on `c8f3276` (route-11), one ECO round on `9cb9c44` (eco-11), the final views of that
-round (final-11) and the whole sign-off run on them (signoff-3). The flow has changed since in
-ways that this build does not show (see Status).
+one build of the present netlist (RTL `cd44832`) that began in an empty folder: synthesis to
+routing on `c59cd9d` (route-14), two ECO rounds on `224d72a` (eco-14, eco2-14), the antenna
+stage and the final views on `217e8e8` (final-14) and the whole sign-off run on them at
+`d6dbc00` (signoff-4, runs/signoff.rst). The README's figures come from commit `d6dbc00`.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | `make test` on `1681c74`; `scripts/netlist_throughput` on final-11 |
-| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 16 cases) | `make test` on `1681c74`, signoff-3 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses | signoff-3 |
-| coverage | 90% lines and branches | 100% lines, 99.18% branches | signoff-3 |
-| cells | about 30,000 (the lock allows 44,000) | 31,205 at synthesis (5,486 flops); 49,636 placed, with the tree, repair and 3,742 fanout buffers that the flow no longer adds | synth-5 (`cd44832`), signoff-3 |
-| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen | floorplan check on final-11 |
-| setup, slow | met in both modes | +0.139 ns in `func`, +1.592 ns in `shift` (signoff's own extraction and timing); the flow reads the same | signoff-3 |
-| hold | met at slow and fast | +0.114 ns slow, +0.046 ns typical, +0.006 ns fast (worst over both modes) | signoff-3 |
-| port skew | 0.5 ns (signoff's bar) | 0.138 ns | signoff-3 |
-| clock skew | (none given) | register arrival spread 0.356 ns at slow, 0.128 ns at fast in `clk`; 0.048 and 0.018 ns in `ring_clk` | `scripts/clock_skew` on final-11 |
-| clock-pin slew | 150 ps at typical (signoff) | met: at most 54 ps at typical | signoff-3 |
-| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.979 to 1.099 ns | `scripts/check_layout` on final-11 |
-| slew, capacitance | the Liberty limits | **missed** on 7 SRAM pins at slow: `A_DIN` slew 0.606 and 0.699 ns against 0.595, `A_DOUT` load up to 71.6 fF against 64 (674 and 99 pins over in layout-10 before the fixes of runs/electrical.rst) | signoff-3 |
-| fanout | 8 (Liberty) | met | signoff-3 |
-| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | signoff-3 |
-| trunk | 129 nets on TopMetal1 over the east column | 129 of 129 in the global routes, no overflow | grt-11, route-11 |
-| equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | signoff-3 |
-| scan | shift through every chain | 9 chains (8 in `clk`, 1 of 104 flops in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-11 |
-| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (signoff-3's bench and gatesim). With routed delays (SDF, Icarus): the workload passed at slow and fast on eco-5's views of the earlier netlist (`c7ea1ed`); on route-10's views case `double_drop` passes at slow with late inputs (22,905 cycles, 0 timing-check violations). `make timing-sim` has not been run on final-11 (about 2 hours a run) | signoff-3; `scripts/timing_sim` at `386b08f` |
-| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-11 |
+| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | `make test` on `1681c74`; `scripts/netlist_throughput` on final-14 |
+| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 16 cases) | `make test` on `1681c74`, signoff-4 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses | signoff-4 |
+| coverage | 90% lines and branches | 100% lines, 99.18% branches | signoff-4 |
+| cells | about 30,000 (the lock allows 44,000) | 31,197 at synthesis (5,486 flops); 46,206 placed, with the tree, repair, hold and SRAM pin buffers | signoff-4 |
+| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen; 59.2% placed | floorplan check on final-14, signoff-4 |
+| setup, slow | met in both modes | +0.180 ns in `func`, +1.870 ns in `shift` (signoff's own extraction and timing); the flow reads the same | signoff-4 |
+| hold | met at slow and fast | +0.170 ns slow, +0.099 ns typical, +0.055 ns fast (worst over both modes) | signoff-4 |
+| port skew | 0.5 ns (signoff's bar) | 0.153 ns | signoff-4 |
+| clock skew | (none given) | register arrival spread 0.423 ns at slow, 0.143 ns at fast in `clk`; 0.045 and 0.025 ns in `ring_clk` | `scripts/clock_skew` on final-14 |
+| clock-pin slew | 150 ps at typical (signoff) | met: at most 53 ps at typical | signoff-4 |
+| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.971 to 1.067 ns | `scripts/check_layout` on final-14 |
+| slew, capacitance | the Liberty limits | met at every corner; closest 296.1 fF against 300 (`demap_word1[8]`) and 0.534 ns against 0.595 (`u_di_1` A_DIN[1]) at slow | signoff-4 |
+| fanout | 8 (Liberty) | met | signoff-4 |
+| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | signoff-4 |
+| trunk | 129 nets on TopMetal1 over the east column | all 129 over the east column in the global routes, no overflow | route-14 |
+| equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | signoff-4 |
+| scan | shift through every chain | 9 chains (8 in `clk`, 1 of 104 flops in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-14 |
+| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (signoff-4's bench and gatesim). With routed delays (SDF, Icarus): the workload passes at slow with late inputs and at fast with early inputs on final-11's views (185,390 cycles, 0 timing-check violations); on final-14 only the two fault copies were run, and both fail as they must | signoff-4; `scripts/timing_sim` at `c59cd9d` (final-11) and `91fc8f3` (final-14) |
+| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-14 |
 | pass-through | exactly 2 cycles | checked every cycle by the bench | bench, all runs |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% on VDD, 0.15% on VSS (1.76 mV) | signoff-3 |
-| electromigration | the technology LEF's DC limits | at most 0.417 of a limit | `scripts/em_check` on signoff-3 |
-| DRC, LVS | clean | DRC clean (0 violations), LVS clean | signoff-3 |
-| power | (none given) | 18.8 mW at typical on the bench workload (9.3 mW of it in the clock network) | signoff-3 |
-| hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written and read back clean, parasitics included | `make views`, `scripts/check_views` on final-11 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% on VDD (1.64 mV), 0.14% on VSS (1.73 mV) | signoff-4 |
+| electromigration | the technology LEF's DC limits | at most 0.432 of a limit | `scripts/em_check` on signoff-4 |
+| DRC, LVS | clean | DRC clean (0 violations), LVS clean | signoff-4 |
+| power | (none given) | 18.1 mW at typical on the bench workload (8.7 mW of it in the clock network) | signoff-4 |
+| hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written and read back clean, parasitics included | `make views views-check` on final-14 |
 
 ## Using the repository
 
@@ -93,13 +93,13 @@ sign-off command's twelve runs.
 | `synth` | run-time kit copy, then flat synthesis to build/synth |
 | `floorplan`, `pdn`, `place` | outline, macros, pins and scan flops; power grid; placement (timing-driven, reset buffer trees) with timing in both modes |
 | `grt` | global route of the placed design, with the trunk report |
-| `scan`, `cts`, `route`, `eco`, `eco2`, `final` | scan chains, clock tree, detailed routing, two ECO rounds on the routed database (the second from the first's database and parasitics), final views and GDS |
+| `scan`, `cts`, `route`, `eco`, `eco2`, `antenna`, `final` | scan chains, clock tree, detailed routing, two ECO rounds on the routed database (the second from the first's database and parasitics), antenna diodes with an incremental detailed route, final views and GDS |
 | `views` | hand-off views from the final database to build/views (below) |
 | `views-check`, `views-check-fault` | each view read back by the tool that uses it; the read-back shown failing on a truncated Liberty file and a GDS with a TopMetal2 shape |
 | `signoff` | everything through `final`, then `signoff run signoff/basslet_deint.toml --record` and `own-checks`; fails if any of them fails. Not run by CI |
 | `own-checks` | the project's own checks on the final views (below) |
 | `netlist-checks-fault` | the netlist latency check on a copy of the final netlist with the reader's E5 valid flag one flop late (tests/own/late_reader.sed) and on one without the `reader_copy` net, and the throughput check with a bound of 1,900 cycles; passes only if all three fail. Not run by CI |
-| `timing-sim` | the bench's workload case on the final netlist with the routed delays in Icarus, at slow and at fast, and two copies with a slowed flop that must fail (`scripts/timing_sim`). Takes hours, not run by CI |
+| `timing-sim` | the bench's workload case on the final netlist with the routed delays in Icarus, at slow and at fast, and two copies with a pass-through flop made late that must fail (`scripts/timing_sim`). Takes hours, not run by CI |
 | `check_floorplan` | utilization, outline, keep-outs, pin sides, macro rows and orientations, layers |
 | `ci-flow` | the flow through placement, the early sign-off and the floorplan check |
 | `cases` | rewrites tests/cases from the reference model |
@@ -147,22 +147,22 @@ flow/order_liberty.py then puts the pins in the order of the interface (clocks, 
 FEQ, pass-through, LDPC, ring, scan) with buses kept whole. The SDC of each mode is the mode's
 constraints as OpenROAD read them on the final layout, with every port budget tied to the
 register clock pin that is nearest the mean arrival at all three corners, so it needs no
-sign-off helper. The results below are from final-11's database (the first ECO round of the
-present netlist), written and read back outside make in the build of signoff-3.
+sign-off helper. The results below are from final-14's database, written by `make views` and
+read back by `make views-check` in the build of signoff-4.
 
 | view | file under build/views | read back by | result |
 |---|---|---|---|
 | layout | basslet_deint.gds, the final stage's stream | KLayout | one top cell, basslet_deint, with the die's extent (0, 0 to 1,951.20, 2,536.38 um) and no shape on TopVia2 or TopMetal2 |
 | abstract | basslet_deint.lef | OpenROAD `read_lef` | class BLOCK of the die's size, 493 port bits each on its edge and layer, 16 VDD and 16 VSS straps on TopMetal1 at 39.6 + 120 k and 99.6 + 120 k um, obstructions on Metal1 to Metal5 and TopMetal1 and nothing on TopMetal2 |
-| timing models | basslet_deint_slow.lib, basslet_deint_typ.lib, basslet_deint_fast.lib | OpenSTA `read_liberty` | 29 pins and buses in the interface order, VDD and VSS as pg_pin, 241 setup, 237 hold and 246 clock-to-output arcs, `clk` to `ldpc_valid` 3.966, 2.428 and 1.572 ns at slow, typical and fast |
-| netlist | basslet_deint.v | OpenSTA, with the SPEF and SDC | 49,644 instances, 493 ports, linked without a warning |
-| netlist with supplies | basslet_deint.pwr.v | OpenROAD, against the kit's LEF | 200,363 instances with the fill, all 400,734 supply pins on VDD or VSS |
+| timing models | basslet_deint_slow.lib, basslet_deint_typ.lib, basslet_deint_fast.lib | OpenSTA `read_liberty` | 29 pins and buses in the interface order, VDD and VSS as pg_pin, 241 setup, 237 hold and 246 clock-to-output arcs, `clk` to `ldpc_valid` 3.889, 2.380 and 1.544 ns at slow, typical and fast |
+| netlist | basslet_deint.v | OpenSTA, with the SPEF and SDC | 46,214 instances, 493 ports, linked without a warning |
+| netlist with supplies | basslet_deint.pwr.v | OpenROAD, against the kit's LEF | 198,218 instances with the fill, all 396,444 supply pins on VDD or VSS |
 | parasitics | basslet_deint.slow.spef, basslet_deint.typ.spef, basslet_deint.fast.spef | OpenSTA `read_spef` | every loaded net annotated in both modes |
 | constraints | basslet_deint.func.sdc, basslet_deint.shift.sdc | OpenSTA `read_sdc` | read without a warning and `check_setup` clean in both modes |
 
 `make views-check-fault` makes a Liberty file cut off after 100,000 bytes and a copy of the GDS
 with one TopMetal2 box (tests/faults/topmetal2_shape.py) under build/faults, and passes only if
-the read-back rejects both (OpenSTA reports a `syntax error` at line 4297, KLayout one shape on
+the read-back rejects both (OpenSTA reports a `syntax error` at line 4299, KLayout one shape on
 TopMetal2).
 
 ## Layout of the repository
@@ -211,18 +211,19 @@ parasitics. The trunk pass keeps all 129 nets over the east column. The flow now
 cell Liberty and corner scaling that sign-off uses, and its slack agrees with sign-off's to
 0.1 ps on route-10 (runs/extraction_gap.rst), so the ECO round repairs with no margin.
 
-**Since signoff-3.** The build of signoff-3 still had a fanout margin of 6 (3,742 buffers at the
-tree stage) and counted antenna diodes as loads. Both are gone from the flow (`87c728e`), the
-ECO round now repairs with no margin (`2b16e9e`), and the route stages delete their earlier
-congestion reports. A second ECO round on eco-11 (eco-12, no margin) did not clear the SRAM
-pins, since no buffer can shorten the wire to a load 180 to 254 um away. The placement stage
-now gives each SRAM data pin whose nearest cell is over 60 um away a buffer of its own
-(`88d1d28`); a trial route of that flow (route-13) has no SRAM data pin over its limit and leaves
-seven small misses for the ECO round (runs/electrical.rst). A clean `make signoff` of the present
-flow is the next run.
+**Since signoff-3.** The fanout margin and the count of antenna diodes as loads are gone from
+the flow (`87c728e`), the ECO round repairs with no margin (`2b16e9e`), and the placement stage
+gives each SRAM data pin whose nearest cell is over 60 um away a buffer of its own (`88d1d28`),
+which cleared the SRAM pins of signoff-3 (runs/electrical.rst). The build of signoff-4 then
+showed two faults of the ECO stage: with parasitics from SPEF, `repair_design` found the pins over
+their limits and made no move, and two antenna repair rounds left one Metal2 net. The ECO round
+now upsizes each driver of a pin over its limit (`224d72a`), and an antenna stage repairs the
+routed database with an incremental route (`217e8e8`). The timing simulation's fault copies now
+take their extra delay from the path's slack (`91fc8f3`). runs/signoff.rst has the record.
 
-The design is flat, so flat timing across a hierarchy does not arise. Open items, with their
-figures and causes, are in signoff/pending.
+The design is flat, so flat timing across a hierarchy does not arise. signoff/pending is empty.
+Still to run: one `make signoff` from an empty build at a single commit, `make timing-sim` on the
+final views of that build, and `signoff run --release` for release 1.0.
 
 ## Known weaknesses
 
@@ -241,10 +242,8 @@ figures and causes, are in signoff/pending.
   against, and the model's selftest checks only that they are consistent (distinct points, the
   cross shape). The far-end model of run `farend` has its own copy of the same tables, so it
   checks the RTL against them, not them against the standard.
-- The timing simulation (`make timing-sim`) has not been run on the present netlist's final views.
-  After the bench gained its macro-watch package the script first ran with that package at
-  Icarus's default timescale of 1 s, which rounded every SDF wire delay to whole seconds; that is
-  fixed (`386b08f`), and only case `double_drop` at slow has passed since.
+- The workload runs of the timing simulation (`make timing-sim`) passed on final-11's views, but
+  have not been run on final-14's; there only the two fault copies ran (both fail as they must).
 - No run brings two queue events at the edge where a full reader queue retires its head. The
   reference model does not decide that case, so no case is generated for it.
 - The flow and sign-off time with the cell Liberty of the OpenROAD platform (release 0.1.3).
