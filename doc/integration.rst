@@ -16,7 +16,7 @@ The die is 1,951.20 by 2,536.38 um and the core is inset by 9.60 um at the west 
 7.56 um at the south and north, so it is 1,932.00 by 2,521.26 um. The outline was fixed at RTL
 freeze and is set in flow/settings.tcl. The pins are placed by flow/floorplan.tcl, and the
 positions below were read from the floorplan database of the present build, which match the final
-layout of run signoff-2. Positions are pin centres along the edge.
+layout of run signoff-5. Positions are pin centres along the edge.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +183,8 @@ tracks in each 7.2 um routing cell that no strap touches, which gives 158 usable
 nets (floorplan report of the present build). The global router sees 214 free tracks over the
 column, since a routing cell under a strap keeps none and its neighbour one. Both global routes
 take the trunk first and alone, with TopMetal1 blocked beside the column over the whole height,
-so that no net is pushed over the spine in the bands and comes back over the full column (runs
-grt-11 and route-11 keep all 129 nets over the column).
+so that no net is pushed over the spine in the bands and comes back over the full column (every
+run since grt-11, route-15 among them, keeps all 129 nets over the column).
 
 On the chip side each ``pt_in_`` pin has an input budget of 5.0 ns and each ``pt_out_`` pin an
 output budget of 5.0 ns, with a 50 fF load, so the chip has about 5 ns of the 10 ns cycle from its
@@ -197,7 +197,7 @@ Layers
 ------
 
 The block uses Metal1 to TopMetal1. TopMetal2 belongs to the chip. The block has no shape on it
-(``scripts/check_layout`` counts 0 shapes and texts on layer 134 in run signoff-2), and the chip may
+(``scripts/check_layout`` counts 0 shapes and texts on layer 134 in run signoff-5), and the chip may
 route over the whole block on TopMetal2. The chip's own TopMetal2 lines keep the kit's spacing
 rules among themselves, among them 5 um between lines where one is wider than 5 um and they run
 side by side for over 50 um (TM2.bR), in power straps too.
@@ -227,16 +227,16 @@ from the TopMetal2 crossings to the cells and SRAM pins, and the chip's grid abo
 (bumps, package and TopMetal2) may take the rest.
 
 ======  ===========================  ======================  ===============================
-rail    block drop (run signoff-2)   limit                   left for the chip
+rail    block drop (run signoff-5)   limit                   left for the chip
 ======  ===========================  ======================  ===============================
-VDD     2.25 mV, 0.19%               36 mV, 3%               33.7 mV, 2.81%
-VSS     1.94 mV, 0.16%               36 mV, 3%               34.1 mV, 2.84%
+VDD     1.64 mV, 0.14%               36 mV, 3%               34.4 mV, 2.86%
+VSS     1.73 mV, 0.14%               36 mV, 3%               34.3 mV, 2.86%
 ======  ===========================  ======================  ===============================
 
 The block's figures are sign-off's static analysis at the typical corner in ``func``, at the power
-of the bench workload (16.3 mW), with the feed points above. The block's grid is within the kit's
-DC electromigration limits at that power, at most 0.437 of the Metal1 limit (``scripts/em_check``
-in run signoff-2). The TopVia2 arrays and the chip's straps are sized by the chip.
+of the bench workload (18.1 mW), with the feed points above. The block's grid is within the kit's
+DC electromigration limits at that power, at most 0.432 of the Metal1 limit (``scripts/em_check``
+in run signoff-5). The TopVia2 arrays and the chip's straps are sized by the chip.
 
 Scan
 ----
@@ -245,9 +245,9 @@ Every flop is a scan flop, and there are nine chains, eight in the core domain a
 domain. No chain mixes domains, so the chains need no lockup latch.
 
 ======  ============  =====================  ==============  ===============
-chain   clock         flops (run signoff-2)  input           output
+chain   clock         flops (run signoff-5)  input           output
 ======  ============  =====================  ==============  ===============
-0 to 7  ``clk``       585, chain 3 586       ``scan_in[n]``  ``scan_out[n]``
+0 to 7  ``clk``       673, chains 2, 6 672   ``scan_in[n]``  ``scan_out[n]``
 8       ``ring_clk``  104                    ``scan_in[8]``  ``scan_out[8]``
 ======  ============  =====================  ==============  ===============
 
@@ -264,7 +264,7 @@ their synchronizers. To shift, the chip sets ``scan_en`` and ``test_mode`` high,
 and ``ring_rst_n`` high, and runs both clocks at 20 MHz from their own pins. The chains shift from
 ``scan_in[n]`` to ``scan_out[n]`` on the rising edge of their clock: chains 0 to 7 on ``clk``, chain
 8 on ``ring_clk``. ``scripts/scan_shift`` shifts a pattern through every chain of the final netlist
-and passed in run signoff-2. The constraints cover ``func`` and ``shift`` only, so capture has no
+and passed in run signoff-5. The constraints cover ``func`` and ``shift`` only, so capture has no
 timing mode of its own. In operation ``scan_out`` carries no meaning.
 
 Timing models
@@ -282,10 +282,10 @@ kit has) with wire capacitance 12% under nominal. Wire resistance is nominal at 
 sign-off's extraction. The chip is timed with the model of the corner that it
 analyses. Setup, hold and clock-to-output arcs count from the edge at the block's own ``clk`` and
 ``ring_clk`` pins and include the clock trees inside, whose insertion delay the minimum and
-maximum clock tree path arcs give (``clk`` 1.26 to 3.75 ns at slow, 0.50 to 1.43 ns at fast), so
+maximum clock tree path arcs give (``clk`` 1.90 to 3.23 ns at slow, 0.77 to 1.29 ns at fast), so
 the chip's tree can be balanced against the block's registers. The models carry no derate or
 clock uncertainty, which the chip's SDC adds, and their setup and hold values are single numbers
-taken with an ideal transition at the pin. Note that ``clk`` loads its driver with up to 0.21 pF.
+taken with an ideal transition at the pin. The ``clk`` pin presents 9.6 fF in the slow model.
 The models hold ``test_mode`` and ``scan_en`` at 0, as in operation, so these two pins have no arcs
 and the scan ports keep only the nominal arcs of the functional mode. There is no arc between
 ``clk`` and ``ring_clk``, which the chip must treat as asynchronous. Timing of scan shift at the

@@ -76,6 +76,19 @@ final-14   217e8e8     final       +0.180     0         +0.170 slow  .         .
                                                         +0.055 fast
 signoff-4  d6dbc00     sign-off    +0.180     0         +0.055 fast  .         0       final-14: SIGNOFF PASS; 46,206 cells, 59.2%;
                                                                                         own checks pass
+route-15   f531680     detailed    +0.002     0         +0.182 slow  0         0       make signoff from an empty build; route-15 to
+                                                        +0.049 fast                     final-15 equal byte for byte to route-14 to final-14
+eco-15     f531680     ECO round   -0.042     -0.042    +0.162 slow  0         0       as eco-14
+                                                        +0.057 fast
+eco2-15    f531680     ECO round   +0.180     0         +0.170 slow  0         0       as eco2-14
+                                                        +0.055 fast
+diodes-15  f531680     antenna     .          .         .            .         0       as diodes-14
+final-15   f531680     final       +0.180     0         +0.170 slow  .         .       release 1.0 database
+                                                        +0.055 fast
+signoff-5  f531680     sign-off    +0.180     0         +0.055 fast  .         0       make signoff, final-15: SIGNOFF PASS; 46,206
+                                                                                        cells, 59.2%; own checks pass
+release-1  f531680     sign-off    +0.180     0         +0.055 fast  .         0       --release on final-14 (= final-15): SIGNOFF PASS,
+                                                                                        30 passed, record within 2%
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,

@@ -1,6 +1,92 @@
 Sign-off of the odd-b netlist
 =============================
 
+signoff-5 and release-1: release 1.0 from an empty build
+--------------------------------------------------------
+
+signoff-5 is one ``make signoff`` at ``f531680`` in a fresh clone whose build folder was empty:
+every stage from the kit copy and synthesis to the final views, then ``signoff run
+signoff/basslet_deint.toml --record`` and ``make own-checks``. The flow to the final views took 2 h 56 min
+(route 55 min, the two ECO rounds 40 and 49 min, the antenna stage 28 min) and the sign-off run 2 h 52 min. The flow and its settings are those of signoff-4's build, whose stages ran
+at three commits with the same inputs, and with the thread count fixed at 8 every stage came out
+byte for byte equal (``md5sum`` of each stage's database in both build folders):
+
+=========  ===================================  ==========================
+stage      database                             signoff-4 build, signoff-5
+=========  ===================================  ==========================
+synthesis  build/synth/basslet_deint.v          49ede46e, equal
+placement  build/place/basslet_deint.odb        8ca65e84, equal
+tree       build/cts/basslet_deint.odb          10d51e62, equal
+route      build/route/basslet_deint.odb        982085c1, equal
+ECO        build/eco/basslet_deint.odb          92bb558a, equal
+ECO 2      build/eco2/basslet_deint.odb         060d42c9, equal
+antenna    build/antenna/basslet_deint.odb      769e6c94, equal
+final      build/final/basslet_deint.odb        769e6c94, equal
+netlist    build/final/basslet_deint.v          29465aaf, equal
+=========  ===================================  ==========================
+
+So route-15, eco-15, eco2-15, diodes-15 and final-15 are route-14 to final-14 again, and their
+rows in runs/runs.rst repeat those figures.
+
+The verdict line of signoff-5::
+
+    SIGNOFF PASS basslet_deint: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+release-1 is ``signoff run signoff/basslet_deint.toml --release`` at ``f531680``, started in the
+main checkout on the build of signoff-4 while the clean build ran, so it judged final-14. Its
+report gives the same SHA-256 for build/final/basslet_deint.odb (``1bcce1a1...``) as signoff-5's
+report. The two GDS files differ only in the dates of the library and structure headers (all
+6,760,876 records equal once those are masked), and the SPEF and SDC files only in the date line
+of their headers. It took 1 h 35 min::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS basslet_deint: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The release bars run DRC without the kit's extra rules on a design of over 10,000 cells (``ran 590
+KLayout rules``, against 862 in signoff-5). Both found no marker.
+
+The figures line of signoff-5::
+
+    bench_symbol_cycles=1945 synth_cells=31197 die_area_um2=4.949e+06 core_area_um2=4.8711e+06
+    cell_area_um2=7.7318e+05 wire_length_um=3.1433e+06 power_mw=18.115 period_ns=10
+    setup_slack_ns=0.17997 hold_slack_ns=0.055399 timed_endpoints=26797 exceptions=16
+
+Every figure of its report equals signoff-4's but the RTL simulation time, so the figures and
+the closest pins in the signoff-4 section below hold for release 1.0 as well, and runs/signoff.csv
+was rewritten unchanged.
+
+The timing simulation, ``make timing-sim`` at ``f531680`` on the same final netlist and SPEF
+(started on the build of signoff-4, whose build/final equals final-15), passed both workload runs
+and failed both fault copies as it must::
+
+    PASS timing_sim: case workload on the final netlist, slow corner (setup 0.180, hold 0.170 ns),
+         inputs at the end of their budgets, 185390 of 185390 cycles and 37078 ring cycles compared,
+         11 symbols, 14583 LDPC words, 1943 ring responses, symbol_cycles 1945, 0 timing-check
+         violations in 12808 windows, 0 SDF annotation messages, 157 minutes
+    PASS timing_sim: case workload on the final netlist, fast corner (setup 3.628, hold 0.055 ns),
+         inputs at the start of their budgets, 185390 of 185390 cycles ..., 155 minutes
+    FAIL timing_sim: ... u_passthru.first_data[0]_reg made 10.2995 ns late ..., first mismatch:
+         cycle 35: pt_out_data (valid 1) expected ...21fbe got ...21fbf
+    FAIL timing_sim: ... u_passthru.first_data[0]_reg made 9.1004 ns late ..., 1 timing-check
+         violations in 12808 windows (first: setup pt_out_data_0__reg/D at 356.109 ns: data
+         0.231 ns from the clock edge, limit 0.401 ns)
+
+``make views views-check`` on final-15 ends ``check_views: PASS`` with the same lines as on
+final-14 (46,214 instances, 198,218 in the netlist with supplies and fill, every loaded net
+annotated, ``check_setup`` clean in both modes). Every view file equals final-14's but the GDS
+and the SPEF files, which differ only in their header dates. The read-back times the views with
+the kit's libs.ref Liberty (release 0.1.4), and reads ``func slow: worst setup slack -0.183 ns,
+hold 0.120 ns``, where sign-off reads +0.180 ns with the platform's 0.1.3 (runs/extraction_gap.rst
+has the cause). It is listed in the README and the release note.
+
+``make own-checks`` ran once beside the sign-off run, after its IR drop was written, and passed
+all ten items with the same figures as signoff-4: SRAM clock lead 0.971 to 1.067 ns, ``clk``
+spread 0.423 ns at slow and 0.143 ns at fast, electromigration 0.432 of the Metal1 limit, latency
+6 cycles on RTL and netlist, ``workload: symbol_cycles 1945, at most 2083`` on the final netlist,
+nine chains shifted through (eight of 672 or 673 flops, one of 104).
+The own-checks step of ``make signoff`` then ran all ten again and passed, and ``make signoff``
+ended with status 0, 6 h 37 min after it started (03:50 to 10:27 UTC).
+
 signoff-4: the present flow from an empty build
 -----------------------------------------------
 

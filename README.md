@@ -11,57 +11,56 @@ RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, which replace the withdrawn 2048x64 macr
 
 ![Routed layout, cells coloured by unit](runs/final.png)
 
-The picture shows the routed layout of the present netlist (run final-14, the final views that
-signoff-4 judged): the eight SRAMs in two columns, the two demapper lanes (red and blue) filling
+The picture shows the routed layout of release 1.0 (run final-15, the final views that
+signoff-5 judged): the eight SRAMs in two columns, the two demapper lanes (red and blue) filling
 the north band, the symbol-buffer write registers and the reader in channel C, the packer,
 deinterleaver and framer in the spine and the south band, and filler in grey. The pass-through
 trunk, which runs on TopMetal1 over the east column between its register stages at the north and
 south edges, is not drawn in this picture. runs/units.png is the same colouring on the placed
 design of an earlier run (place-9).
 
-The whole `signoff run` on the present flow (run signoff-4, on final-14) ended **SIGNOFF PASS**
-with 29 checks passed and the project's own checks passing. Its build began in an empty build
-folder at `c59cd9d` and was continued from the ECO stage after two fixes to that stage
-(`224d72a`, `217e8e8`); the stages before it have the same inputs in all three commits. One
-`make signoff` from an empty build at a single commit and the release run (`signoff run
---release`) have not been run yet, so no release is marked. signoff/pending lists nothing.
+**Release 1.0** is commit `f531680`. One `make signoff` from an empty build folder at that
+commit (run signoff-5) ended **SIGNOFF PASS** with 29 checks passed, and the project's own checks
+passed in the same run. The release run, `signoff run signoff/basslet_deint.toml --release` at the
+same commit on the same final database, ended **SIGNOFF PASS** with 30 checks passed. signoff/pending lists nothing. The
+release note is doc/release.rst, and the run records are in runs/signoff.rst.
 
 ## Targets and results
 
-Each figure names its run and commit; the run records are in runs/. The back-end rows come from
-one build of the present netlist (RTL `cd44832`) that began in an empty folder: synthesis to
-routing on `c59cd9d` (route-14), two ECO rounds on `224d72a` (eco-14, eco2-14), the antenna
-stage and the final views on `217e8e8` (final-14) and the whole sign-off run on them at
-`d6dbc00` (signoff-4, runs/signoff.rst). The README's figures come from commit `d6dbc00`.
+Each figure names its run; the run records are in runs/. The back-end rows come from one `make
+signoff` of the release commit `f531680` (RTL `cd44832`) that began in an empty build folder:
+route-15, two ECO rounds (eco-15, eco2-15), the antenna stage (diodes-15), the final views
+(final-15) and the whole sign-off run on them (signoff-5, runs/signoff.rst). The README's figures
+come from commit `f531680`.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | `make test` on `1681c74`; `scripts/netlist_throughput` on final-14 |
-| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 16 cases) | `make test` on `1681c74`, signoff-4 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses | signoff-4 |
-| coverage | 90% lines and branches | 100% lines, 99.18% branches | signoff-4 |
-| cells | about 30,000 (the lock allows 44,000) | 31,197 at synthesis (5,486 flops); 46,206 placed, with the tree, repair, hold and SRAM pin buffers | signoff-4 |
-| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen; 59.2% placed | floorplan check on final-14, signoff-4 |
-| setup, slow | met in both modes | +0.180 ns in `func`, +1.870 ns in `shift` (signoff's own extraction and timing); the flow reads the same | signoff-4 |
-| hold | met at slow and fast | +0.170 ns slow, +0.099 ns typical, +0.055 ns fast (worst over both modes) | signoff-4 |
-| port skew | 0.5 ns (signoff's bar) | 0.153 ns | signoff-4 |
-| clock skew | (none given) | register arrival spread 0.423 ns at slow, 0.143 ns at fast in `clk`; 0.045 and 0.025 ns in `ring_clk` | `scripts/clock_skew` on final-14 |
-| clock-pin slew | 150 ps at typical (signoff) | met: at most 53 ps at typical | signoff-4 |
-| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.971 to 1.067 ns | `scripts/check_layout` on final-14 |
-| slew, capacitance | the Liberty limits | met at every corner; closest 296.1 fF against 300 (`demap_word1[8]`) and 0.534 ns against 0.595 (`u_di_1` A_DIN[1]) at slow | signoff-4 |
-| fanout | 8 (Liberty) | met | signoff-4 |
-| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | signoff-4 |
-| trunk | 129 nets on TopMetal1 over the east column | all 129 over the east column in the global routes, no overflow | route-14 |
-| equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | signoff-4 |
-| scan | shift through every chain | 9 chains (8 in `clk`, 1 of 104 flops in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-14 |
-| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (signoff-4's bench and gatesim). With routed delays (SDF, Icarus): the workload passes at slow with late inputs and at fast with early inputs on final-11's views (185,390 cycles, 0 timing-check violations); on final-14 only the two fault copies were run, and both fail as they must | signoff-4; `scripts/timing_sim` at `c59cd9d` (final-11) and `91fc8f3` (final-14) |
-| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-14 |
+| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | `make test` on `1681c74`; `scripts/netlist_throughput` on final-15 |
+| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 16 cases) | `make test` on `1681c74`, signoff-5 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses | signoff-5 |
+| coverage | 90% lines and branches | 100% lines, 99.18% branches | signoff-5 |
+| cells | about 30,000 (the lock allows 44,000) | 31,197 at synthesis (5,486 flops); 46,206 placed, with the tree, repair, hold and SRAM pin buffers | signoff-5 |
+| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen; 59.2% placed | floorplan check on final-15, signoff-5 |
+| setup, slow | met in both modes | +0.180 ns in `func`, +1.870 ns in `shift` (signoff's own extraction and timing); the flow reads the same | signoff-5 |
+| hold | met at slow and fast | +0.170 ns slow, +0.099 ns typical, +0.055 ns fast (worst over both modes) | signoff-5 |
+| port skew | 0.5 ns (signoff's bar) | 0.153 ns | signoff-5 |
+| clock skew | (none given) | register arrival spread 0.423 ns at slow, 0.143 ns at fast in `clk`; 0.045 and 0.025 ns in `ring_clk` | `scripts/clock_skew` on final-15 |
+| clock-pin slew | 150 ps at typical (signoff) | met: at most 53 ps at typical | signoff-5 |
+| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.971 to 1.067 ns | `scripts/check_layout` on final-15 |
+| slew, capacitance | the Liberty limits | met at every corner; closest 296.1 fF against 300 (`demap_word1[8]`) and 0.534 ns against 0.595 (`u_di_1` A_DIN[1]) at slow | signoff-5 |
+| fanout | 8 (Liberty) | met | signoff-5 |
+| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | signoff-5 |
+| trunk | 129 nets on TopMetal1 over the east column | all 129 over the east column in the global routes, no overflow | route-15 |
+| equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | signoff-5 |
+| scan | shift through every chain | 9 chains (8 in `clk`, 1 of 104 flops in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-15 |
+| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (signoff-5's bench and gatesim). With routed delays (SDF, Icarus): the workload passes at slow with late inputs and at fast with early inputs (185,390 of 185,390 cycles, 0 timing-check violations in 12,808 windows, `symbol_cycles` 1,945 in both), and both copies with a pass-through flop made late fail as they must | signoff-5; `make timing-sim` at `f531680` on final-14's netlist and SPEF, which equal final-15's |
+| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-15 |
 | pass-through | exactly 2 cycles | checked every cycle by the bench | bench, all runs |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% on VDD (1.64 mV), 0.14% on VSS (1.73 mV) | signoff-4 |
-| electromigration | the technology LEF's DC limits | at most 0.432 of a limit | `scripts/em_check` on signoff-4 |
-| DRC, LVS | clean | DRC clean (0 violations), LVS clean | signoff-4 |
-| power | (none given) | 18.1 mW at typical on the bench workload (8.7 mW of it in the clock network) | signoff-4 |
-| hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written and read back clean, parasitics included | `make views views-check` on final-14 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% on VDD (1.64 mV), 0.14% on VSS (1.73 mV) | signoff-5 |
+| electromigration | the technology LEF's DC limits | at most 0.432 of a limit | `scripts/em_check` on signoff-5 |
+| DRC, LVS | clean | DRC clean (0 violations), LVS clean | signoff-5 |
+| power | (none given) | 18.1 mW at typical on the bench workload (8.7 mW of it in the clock network) | signoff-5 |
+| hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written and read back clean, parasitics included | `make views views-check` on final-15 |
 
 ## Using the repository
 
@@ -147,8 +146,8 @@ flow/order_liberty.py then puts the pins in the order of the interface (clocks, 
 FEQ, pass-through, LDPC, ring, scan) with buses kept whole. The SDC of each mode is the mode's
 constraints as OpenROAD read them on the final layout, with every port budget tied to the
 register clock pin that is nearest the mean arrival at all three corners, so it needs no
-sign-off helper. The results below are from final-14's database, written by `make views` and
-read back by `make views-check` in the build of signoff-4.
+sign-off helper. The results below are from final-15's database, written by `make views` and
+read back by `make views-check` in the build of signoff-5.
 
 | view | file under build/views | read back by | result |
 |---|---|---|---|
@@ -169,7 +168,7 @@ TopMetal2).
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface, macro map, design review, integration notes |
+| doc/ | specification, interface, macro map, design review, integration notes, release note |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | cycle-accurate reference model and the generator of tests/cases |
 | tb/ | self-checking top-level testbench, and the SRAM simulation model that reports each macro access to it |
@@ -221,9 +220,13 @@ now upsizes each driver of a pin over its limit (`224d72a`), and an antenna stag
 routed database with an incremental route (`217e8e8`). The timing simulation's fault copies now
 take their extra delay from the path's slack (`91fc8f3`). runs/signoff.rst has the record.
 
+**Release 1.0.** signoff-4's build was continued across three commits, so release 1.0 was built
+again by one `make signoff` from an empty build folder at `f531680` (signoff-5). Every stage's
+database came out byte for byte equal to the one of signoff-4's build, final-15 equals final-14,
+and signoff-5 reads the same figures. The release run and the timing simulation judged that same
+database. doc/release.rst is the release note.
+
 The design is flat, so flat timing across a hierarchy does not arise. signoff/pending is empty.
-Still to run: one `make signoff` from an empty build at a single commit, `make timing-sim` on the
-final views of that build, and `signoff run --release` for release 1.0.
 
 ## Known weaknesses
 
@@ -242,10 +245,10 @@ final views of that build, and `signoff run --release` for release 1.0.
   against, and the model's selftest checks only that they are consistent (distinct points, the
   cross shape). The far-end model of run `farend` has its own copy of the same tables, so it
   checks the RTL against them, not them against the standard.
-- The workload runs of the timing simulation (`make timing-sim`) passed on final-11's views, but
-  have not been run on final-14's; there only the two fault copies ran (both fail as they must).
 - No run brings two queue events at the edge where a full reader queue retires its head. The
   reference model does not decide that case, so no case is generated for it.
 - The flow and sign-off time with the cell Liberty of the OpenROAD platform (release 0.1.3).
   The kit's libs.ref has release 0.1.4, whose input-pin capacitance ranges read route-10 about
-  0.4 ns worse at slow (runs/extraction_gap.rst).
+  0.4 ns worse at slow (runs/extraction_gap.rst). The read-back of the hand-off views
+  (`make views-check`) times them with release 0.1.4 and reads -0.183 ns of setup slack at slow
+  in `func` on final-15, against +0.180 ns in sign-off.
