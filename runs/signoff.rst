@@ -79,7 +79,8 @@ the kit's libs.ref Liberty (release 0.1.4), and reads ``func slow: worst setup s
 hold 0.120 ns``, where sign-off reads +0.180 ns with the platform's 0.1.3 (runs/extraction_gap.rst
 has the cause). It is listed in the README and the release note.
 
-``make own-checks`` ran once beside the sign-off run, after its IR drop was written, and passed
+``make own-checks`` ran once beside the sign-off run (its electromigration step after the IR
+drop was written) and passed
 all ten items with the same figures as signoff-4: SRAM clock lead 0.971 to 1.067 ns, ``clk``
 spread 0.423 ns at slow and 0.143 ns at fast, electromigration 0.432 of the Metal1 limit, latency
 6 cycles on RTL and netlist, ``workload: symbol_cycles 1945, at most 2083`` on the final netlist,
