@@ -28,11 +28,12 @@ define stamp
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
-COMMON := flow/settings.tcl flow/common.tcl
+# Every stage from the floorplan on times with the run-time kit's Liberty
+COMMON := flow/settings.tcl flow/common.tcl build/stamps/setup
 
 # Run-time kit
 build/stamps/setup: flow/setup.tcl flow/settings.tcl \
-    $(wildcard $(PDK_LIBS)/sg13g2_stdcell/lef/*.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_*.lib $(PDK_LIBS)/sg13g2_stdcell/gds/*.gds) \
+    $(wildcard $(PDK_LIBS)/sg13g2_stdcell/lef/*.lef $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_*.lib $(PDK_LIBS)/sg13g2_stdcell/gds/*.gds) \
     $(wildcard $(PDK_LIBS)/sg13g2_sram/lef/*.lef $(PDK_LIBS)/sg13g2_sram/lib/*.lib $(PDK_LIBS)/sg13g2_sram/gds/*.gds) FORCE
 	$(stamp)
 build/kit/macros.txt: build/stamps/setup

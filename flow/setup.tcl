@@ -10,10 +10,10 @@ file copy $source/sg13g2_stdcell/lef/sg13g2_tech.lef $kit_dir/lef
 file copy $source/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit_dir/lef
 file copy $source/sg13g2_stdcell/gds/sg13g2_stdcell.gds $kit_dir/gds
 
-# The cell Liberty comes from the OpenROAD platform, the release that sign-off
-# times with. The libs.ref release gives each input pin a capacitance range,
-# and the timer loads late paths with its upper end (about 9% over nominal).
-set cell_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The cell Liberty is the kit's libs.ref release, which sign-off times with.
+# It gives each input pin a capacitance range, and the timer loads late paths
+# with the upper end and early paths with the lower end.
+set cell_liberty $source/sg13g2_stdcell/lib
 # Sign-off counts no antenna diode as a load (route-10: place10536/X drove 7
 # cells and 8 diodes, and sign-off read a fanout of 7), so the copy gives the
 # diode's pin a fanout load of 0. Otherwise every repair after antenna repair

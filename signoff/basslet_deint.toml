@@ -1,6 +1,27 @@
 include = ["signoff/basslet_deint.limits.toml", "signoff/power.toml"]
 design = "design.json"
 
+# Standard-cell Liberty for every corner: the kit's libs.ref release. The
+# platform's earlier release is selected with
+# -D cell_liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib
+[vars]
+cell_liberty = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$cell_liberty/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$cell_liberty/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$cell_liberty/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [files]
 synth = "build/synth/basslet_deint.v"
 odb = "build/final/basslet_deint.odb"

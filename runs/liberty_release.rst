@@ -1,0 +1,124 @@
+Cell Liberty release 0.1.4 on final-15
+======================================
+
+Release 1.0 was signed off with the standard-cell Liberty of the OpenROAD platform (release
+0.1.3). The kit's libs.ref holds release 0.1.4, which has the same delay tables and nominal pin
+capacitances but gives every input pin a capacitance range. The timer loads late paths with the
+upper end of the range (1.089 of nominal at the median, 1.365 at the 95th percentile) and early
+paths with the lower end (0.907). This record reads what 0.1.4 does to the released layout before
+anything is changed.
+
+What was run
+------------
+
+All runs are on final-15, the final database of release 1.0, rebuilt byte for byte in a copy of
+its build folder.
+
+- ``signoff run --only timing`` with the three ``[[corner]]`` entries of
+  signoff/basslet_deint.toml, which load libs.ref 0.1.4 (run t114-15), and the same with
+  ``-D cell_liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib`` (run t113-15). Each timing script loads
+  the file its corner names, for example
+  ``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib`` in
+  t114-15 and ``/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib`` in
+  t113-15. Both extract their own parasitics.
+- ``scripts/check_layout`` and ``scripts/clock_skew`` with the run-time kit built from libs.ref.
+- The endpoint slacks of each mode and corner, taken from sign-off's endpoint table, grouped by the
+  unit of the endpoint and by the kind of path. The groups and their worst paths are below.
+
+Slack by mode and corner
+------------------------
+
+t113-15 reproduces signoff-5 to the last digit, so the difference between the columns is the
+Liberty alone.
+
+=========================  ===========  ===========
+worst slack (ns)           0.1.3        0.1.4
+=========================  ===========  ===========
+setup, func, slow          +0.180       -0.183
+setup, func, typical       +2.592       +2.461
+setup, func, fast          +3.677       +3.637
+setup, shift, slow         +1.870       +1.699
+hold, func, slow           +0.170       +0.120
+hold, func, typical        +0.099       +0.067
+hold, func, fast           +0.055       +0.029
+hold, shift, typical       +0.099       +0.067
+hold, shift, fast          +0.055       +0.029
+=========================  ===========  ===========
+
+::
+
+    FAIL  slack        38 of 39 items passed, 119 s
+            fail setup/func/slow_1p08V_125C: -0.18275 ns (at least 0), u_reader.read_pointer[0]_reg/Q
+            to u_reader.position[10]_reg/D; 2 of 12413 endpoints miss, by 0.1851 ns in all
+
+Only two endpoints fail, both in the reader. Under 0.3 ns of setup slack at slow in ``func`` there
+are 13 endpoints with 0.1.4 and one with 0.1.3. No hold endpoint fails. Both modes share the
+fast-corner figures because the worst hold paths are functional paths and scan paths that exist in
+both.
+
+=================  ===========  =====  =======  =======  ======================================
+group              kind         < 0.3  failing  worst    worst path
+=================  ===========  =====  =======  =======  ======================================
+reader             reg to reg   2      2        -0.183   ``read_pointer[0]`` to ``position[10]``
+                                                         (-0.183), ``position[9]`` (-0.002)
+demapper lane 0    reg to reg   3      0        +0.012   ``lane_half[0].position[1].exp_copy[0]``
+                                                         to ``stage4_product[20]``
+demapper lane 1    reg to reg   4      0        +0.121   ``lane_half[1].position[2].exp_copy[0]``
+                                                         to ``stage4_product[41]``
+LDPC port          port to reg  4      0        +0.247   ``ldpc_ready`` to ``ldpc_data[53]``
+=================  ===========  =====  =======  =======  ======================================
+
+Hold at fast with 0.1.4 has 17 endpoints under 0.05 ns, none failing. The closest are the FEQ port
+path ``feq_i1[1]`` to ``u_writer.beat_samples[13]`` (+0.029), the scan path ``nbits0[1]`` to
+``nbits1[1]`` SCD (+0.029), scan paths in both demapper lanes (+0.036, +0.039) and the writer's
+sample pipeline (``samples_1[22]`` to ``samples_2[22]``, +0.040). No macro pin is among the setup or
+hold paths under these bounds.
+
+Slew, capacitance, skew and clock lead
+--------------------------------------
+
+No pin goes over its slew or capacitance limit with the upper capacitance ends. The closest at slow
+are ``u_writer.demap_word1[8]`` Q with 296.5 fF of 300 (296.1 with 0.1.3) and ``u_di_1`` A_DIN[1]
+with 0.537 ns of 0.595 (0.534). The port skew reads 0.153 ns in both releases, and the clock-pin
+slew at typical 54.1 ps against 53.3. The SRAM clock lead at slow is 0.971 to 1.068 ns (0.971 to
+1.067 with 0.1.3), and the register arrivals at fast spread over 0.143 ns in both, since the clock
+tree is built of strong buffers whose loads are mostly wire.
+
+The two paths, stage by stage
+-----------------------------
+
+The reader's path runs from the queue's read pointer through the 4-entry head mux, the count
+compares that make ``issue``, and the position increment. Of its 9.245 ns of data path, the
+read pointer's Q and two ``sg13g2_buf_1`` repeaters that drive 112 and 107 fF to the head mux take
+2.14 ns (each repeater 0.74 to 0.77 ns with a 0.7 ns slew). The head mux and the compares take
+2.90 ns over 10 cells, ``issue`` then drives 117 fF through another ``buf_1`` (0.73 ns), and the
+11-bit increment is a chain of eight ``and2_1`` cells (2.27 ns) that carries ``issue`` in at its
+low end. Every one of those weak drivers sees pins whose upper capacitance ends are 10 to 40% above
+nominal.
+
+The demapper's path in lane 0 runs from a copy of the exponent register through a ``mux4``, a
+``nand4_1`` that drives 45 fF at a 0.83 ns slew and an ``a221oi_1`` that drives 55 fF at 1.16 ns
+(1.27 ns of delay by itself), then the adder's carry chain of ``o21ai`` and ``a21oi`` cells into
+``stage4_product``. The unit's cells sit together in the north band. Route-10's worst path was in the
+same lane and stage.
+
+Causes and fixes
+----------------
+
+Neither path is long because of its wires or the unit's placement, and the logic depth is the same
+that passed with 0.1.3. Both lose their time in single-strength cells on nets with seven or eight
+loads, which the flow sized against 0.1.3's pin loads and then left alone because their slack was
+positive. So the cause of the setup class is the flow's Liberty. The fix is to time the whole flow
+with 0.1.4 (flow/setup.tcl takes the cell Liberty from libs.ref again), so that the repairs at
+placement, after the tree, after routing and in both ECO rounds size these drivers for the upper
+capacitance ends. The reader's increment carries ``issue`` in at its low end, which puts the
+8-cell carry chain behind the latest signal of the cycle. That is a structure of the netlist that
+repair cannot change, and it is the RTL fix to take if the flow alone does not close the path.
+
+Hold at fast loses 0.026 ns against the lower capacitance ends, and stays positive. The flow's
+hold repair now reads the same ends.
+
+The Makefile had a fault that this change showed. The stages from the power grid on did not list
+the run-time kit among their inputs, and with the Liberty changed, the synthesis netlist and the
+floorplan came out byte for byte the same, so ``make final`` stopped after the floorplan. Every
+stage from the floorplan on now depends on the kit's stamp.
