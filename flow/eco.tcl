@@ -184,7 +184,9 @@ if {$touched > 0 || $antenna_nets > 0} {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
   }
-  repair_antennas $antenna_diode -iterations 1
+  # Antennas are judged on the new wires, not before. With the wires gone the
+  # check reads the global routes, and on route-16 it found 118 nets, put in
+  # 316 diodes, and the incremental global route for them overflowed (GRT-0232).
   detailed_route {*}$route_options
   for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     repair_antennas $antenna_diode -iterations 1

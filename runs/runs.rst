@@ -89,6 +89,20 @@ signoff-5  f531680     sign-off    +0.180     0         +0.055 fast  .         0
                                                                                         cells, 59.2%; own checks pass
 release-1  f531680     sign-off    +0.180     0         +0.055 fast  .         0       --release on final-14 (= final-15): SIGNOFF PASS,
                                                                                         30 passed, record within 2%
+t113-15    9e8bbc5     sign-off    +0.180     0         +0.055 fast  .         .       --only timing on final-15 with -D cell_liberty
+                                                                                        (platform release 0.1.3): as signoff-5
+t114-15    9e8bbc5     sign-off    -0.183     -0.185    +0.029 fast  .         .       --only timing on final-15 with libs.ref 0.1.4: 2
+                                                        +0.067 typ                      reader endpoints fail; no slew or cap pin over
+place-16   9e8bbc5     placement   +0.498     0         (ideal)      .         .       flow on libs.ref 0.1.4 from synthesis (netlist
+                                                                                        unchanged, 31,205 cells)
+cts-16     9e8bbc5     clock tree  +0.495     0         +0.193 slow  .         .       267 hold buffers; lead 0.996 to 1.067 ns; 45,061
+                                                        +0.050 fast                     cells, 59%
+route-16   9e8bbc5     detailed    +0.279     0         +0.151 slow  0         0       extracted; estimate -0.317; 4 cap over; 45,965
+                                                        +0.024 fast                     instances; trunk 0 of 129 off the column
+t114-r16   9e8bbc5     sign-off    +0.279     0         +0.023 fast  .         .       --only timing on route-16: the flow's figures to
+                                                        +0.076 typ                      1 ps; the same 4 cap pins over; port skew 0.229
+eco-16     9e8bbc5     ECO round   .          .         .            .         .       stopped: 316 diodes on global-route estimates,
+                                                                                        then GRT-0232 (congestion) in their route
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,
@@ -96,6 +110,7 @@ Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree
 `estimates against extraction <correlation.rst>`_, `demapper lanes in one band <placement_bands.rst>`_,
 `clock gates and SRAM lead <clock_gates.rst>`_, `the odd-b netlist through routing <odd_b_layout.rst>`_,
 `flow timing against sign-off <extraction_gap.rst>`_,
-`slew, capacitance and the trunk <electrical.rst>`_.
+`slew, capacitance and the trunk <electrical.rst>`_,
+`cell Liberty release 0.1.4 <liberty_release.rst>`_.
 The sign-off rows give signoff's own figures (each corner in a session of its own); the others
 are the flow's, with both corners in one session.
