@@ -205,13 +205,17 @@ views: $(VIEWS)
 views-check: $(VIEWS)
 	python3 scripts/check_views
 
-# The read-back must fail on a truncated Liberty file and on a GDS with one
-# shape on TopMetal2
+# The read-back must fail on a truncated Liberty file, on a GDS with one
+# shape on TopMetal2 and on views whose func SDC clocks clk at 8 ns
 VIEW_FAULTS := "truncated|--only liberty --liberty build/faults/truncated.lib|liberty build/faults/truncated.lib: sta exit" \
-  "topmetal2|--only gds --gds build/faults/topmetal2.gds|gds build/faults/topmetal2.gds: 1 shapes on TopMetal2"
+  "topmetal2|--only gds --gds build/faults/topmetal2.gds|gds build/faults/topmetal2.gds: 1 shapes on TopMetal2" \
+  "fast_clock|--only timing --views build/faults/fast_clock|timing func slow: worst setup slack -"
 views-check-fault: $(VIEWS)
-	@mkdir -p build/faults
+	@mkdir -p build/faults/fast_clock
 	head -c 100000 build/views/$(DESIGN)_slow.lib > build/faults/truncated.lib
+	for file in $(DESIGN).v $(DESIGN).shift.sdc $(VIEW_CORNERS:%=$(DESIGN).%.spef); do ln -sf $(abspath build/views)/$$file build/faults/fast_clock/$$file; done
+	sed 's/^create_clock -name clk -period 10.0000 /create_clock -name clk -period 8.0000 /' build/views/$(DESIGN).func.sdc > build/faults/fast_clock/$(DESIGN).func.sdc
+	grep -q "^create_clock -name clk -period 8.0000 " build/faults/fast_clock/$(DESIGN).func.sdc
 	$(KLAYOUT) -zz -rd source=build/views/$(DESIGN).gds -rd target=build/faults/topmetal2.gds -r tests/faults/topmetal2_shape.py
 	@for fault in $(VIEW_FAULTS); do \
 	  case=$${fault%%|*}; rest=$${fault#*|}; options=$${rest%%|*}; expected=$${rest#*|}; \

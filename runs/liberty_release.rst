@@ -122,3 +122,47 @@ The Makefile had a fault that this change showed. The stages from the power grid
 the run-time kit among their inputs, and with the Liberty changed, the synthesis netlist and the
 floorplan came out byte for byte the same, so ``make final`` stopped after the floorplan. Every
 stage from the floorplan on now depends on the kit's stamp.
+
+The flow on release 0.1.4
+-------------------------
+
+With the run-time kit on libs.ref, synthesis gave the same netlist byte for byte (31,205 cells),
+since ABC reads only the delay tables and nominal capacitances. The placement's repairs changed
+from there on. Each stage read:
+
+=====================  ===========  ===========  ===========================================
+stage                  setup, slow  hold, fast   notes
+=====================  ===========  ===========  ===========================================
+place-16 (ideal)       +0.498       .            estimated parasitics
+cts-16                 +0.495       +0.050       267 hold buffers; SRAM lead 0.996 to 1.067 ns
+route-16, estimate     -0.317       +0.028       global-route parasitics
+route-16, extracted    +0.279       +0.024       4 capacitance pins over
+sign-off on route-16   +0.279       +0.023       the same 4 pins over (t114-r16)
+eco-16                 +0.241       +0.025       4 flops upsized; 1 antenna net left
+=====================  ===========  ===========  ===========================================
+
+On route-16 the flow's extracted figures and sign-off's timing of the same database (run t114-r16,
+the route database copied in place of the final one) agree to 1 ps: setup +0.2793 against +0.279
+at slow, hold +0.0235 against +0.024 at fast. Both read the same four ``u_writer.demap_word``
+register outputs over 300 fF (the worst 330.5 fF). So the flow again times as sign-off does, now
+with 0.1.4, as runs/extraction_gap.rst showed for 0.1.3.
+
+The reader's path from ``read_pointer[0]`` to ``position[10]``, which failed by 0.183 ns on
+final-15, reads +1.156 ns on route-16 (from sign-off's endpoint table; the path itself was not
+read again). Placement and its repairs now size for 0.1.4's pin loads, and timing-driven placement
+weights its nets by 0.1.4 slacks, so the whole layout differs from route-15 from placement on. The
+worst path of route-16 is back in
+demapper lane 0 (``stage1_turned_y[2]`` to ``slot[1].small_value[5]``, +0.279 ns), and lane 0's
+``exp_copy`` to ``stage4_product`` paths follow at +0.295 ns. No RTL change was needed.
+
+The first ECO round stopped. With every wire destroyed, its antenna repair read the global routes,
+found 118 nets over, put in 316 diodes and then failed in their incremental global route::
+
+    [INFO GRT-0015] Inserted 316 diodes.
+    [WARNING GRT-0704] Try reduce the layer adjustment from 30.000002% to 0%
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The same step had put in 307 diodes on eco-15. The route stage has already repaired antennas with a
+margin on its global routes and again on its wires, so the ECO round now routes first and repairs
+only what the new wires break. On eco-16 that was 18 nets (35 diodes), then 4, and one net was left
+for the second round and the antenna stage.
