@@ -93,10 +93,14 @@ set eco_margin 0.0
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_margin -cap_margin $eco_margin
 
-# Drivers over their limits get the next drive strength
+# Drivers at or near their limits get the next drive strength
 # With parasitics read from SPEF, repair_design finds the pins over their
 # limits but makes no move (route-14: 1 slew and 7 capacitance pins found,
-# nothing changed), so each driver of such a pin is upsized here.
+# nothing changed), so each driver of such a pin is upsized here. A pin within
+# 5% of its limit counts too, since the reroute that follows moves a net's
+# capacitance by a few percent: eco2-16 found no pin over, rerouted for one
+# antenna net, and left u_writer.demap_word0[45] Q at 307 fF of 300 (296 before).
+set near_limit 0.05
 proc stronger_master {master} {
   if {![regexp {^(.*)_(\d+)$} $master -> family strength]} { return "" }
   set best ""
@@ -108,16 +112,36 @@ proc stronger_master {master} {
   return [expr {$best eq "" ? "" : "${family}_$best"}]
 }
 set over_pins {}
+set near_pins {}
 set over_drivers {}
+set listed 500
 foreach corner {slow fast} {
   set file $out/over_limit_$corner.rpt
   sta::redirect_file_begin $file
-  report_check_types -max_slew -max_capacitance -violators -corner $corner
+  report_check_types -max_slew -max_capacitance -max_count $listed -digits 4 -corner $corner
   sta::redirect_file_end
   set channel [open $file]
+  set rows 0
+  set largest 0.0
+  set last_slack 0.0
   foreach line [split [read $channel] \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} continue
-    dict set over_pins $name 1
+    # Each check lists its worst pins by slack. Where its last row is still
+    # nearer than 5% of the largest limit listed, a pin near its own limit may
+    # have been left out.
+    if {[regexp {^max (slew|capacitance)} $line] && $rows > 0} {
+      if {$last_slack < $near_limit * $largest} {
+        utl::error FLW 52 "the $rows worst pins of a check at $corner do not reach 5% of the largest limit"
+      }
+      set rows 0
+      set largest 0.0
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+\S+\s+(\S+) \((VIOLATED|MET)\)} $line -> name limit slack status]} continue
+    incr rows
+    set largest [expr {max($largest, $limit)}]
+    set last_slack $slack
+    if {$slack >= $near_limit * $limit} continue
+    if {$status eq "VIOLATED"} { dict set over_pins $name 1 }
+    dict set near_pins $name 1
     set pin [get_pins $name]
     if {[get_property $pin direction] ne "output"} {
       set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -125,22 +149,25 @@ foreach corner {slow fast} {
     foreach driver $pin { dict set over_drivers [get_full_name [get_cells -of_objects $driver]] 1 }
   }
   close $channel
+  if {$rows > 0 && $last_slack < $near_limit * $largest} {
+    utl::error FLW 52 "the $rows worst pins of a check at $corner do not reach 5% of the largest limit"
+  }
 }
 set counted [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {[dict size $over_pins] != $counted} {
-  utl::error FLW 51 "[dict size $over_pins] pins in the over-limit reports, $counted counted"
+  utl::error FLW 51 "[dict size $over_pins] pins over their limits in the reports, $counted counted"
 }
 foreach instance [dict keys $over_drivers] {
   set master [get_property [get_cells $instance] ref_name]
   set stronger [stronger_master $master]
   if {$stronger eq ""} {
-    puts "ECO: $instance ($master) has no stronger cell, left over its limit"
+    puts "ECO: $instance ($master) has no stronger cell, left as it is"
     continue
   }
   puts "ECO: $instance $master -> $stronger"
   replace_cell $instance $stronger
 }
-puts "ECO: [dict size $over_pins] pins over their limits, [dict size $over_drivers] drivers"
+puts "ECO: [dict size $over_pins] pins over their limits, [dict size $near_pins] within [expr {round($near_limit * 100)}]% of them or over, [dict size $over_drivers] drivers"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $eco_margin -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $max_buffer_percent

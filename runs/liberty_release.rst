@@ -139,6 +139,8 @@ route-16, estimate     -0.317       +0.028       global-route parasitics
 route-16, extracted    +0.279       +0.024       4 capacitance pins over
 sign-off on route-16   +0.279       +0.023       the same 4 pins over (t114-r16)
 eco-16                 +0.241       +0.025       4 flops upsized; 1 antenna net left
+eco2-16                +0.207       +0.024       no edit; rerouted for the antenna net
+final-16               +0.207       +0.024       no antenna net left for the antenna stage
 =====================  ===========  ===========  ===========================================
 
 On route-16 the flow's extracted figures and sign-off's timing of the same database (run t114-r16,
@@ -166,3 +168,40 @@ The same step had put in 307 diodes on eco-15. The route stage has already repai
 margin on its global routes and again on its wires, so the ECO round now routes first and repairs
 only what the new wires break. On eco-16 that was 18 nets (35 diodes), then 4, and one net was left
 for the second round and the antenna stage.
+
+Final-16 under sign-off's timing, with both releases (runs t114-f16 and t113-f16, ``--only
+timing`` on the same database):
+
+=========================  ===========  ===========
+worst slack (ns)           0.1.3        0.1.4
+=========================  ===========  ===========
+setup, func, slow          +0.584       +0.207
+setup, func, typical       +2.852       +2.722
+setup, func, fast          +3.649       +3.612
+setup, shift, slow         +1.292       +1.088
+hold, slow (both modes)    +0.181       +0.145
+hold, typical (both)       +0.101       +0.073
+hold, fast (both)          +0.053       +0.024
+port skew                  0.224        0.224
+clock-pin slew, typical    57.5 ps      58.4 ps
+=========================  ===========  ===========
+
+Every slack item passed with both releases, and ``make views views-check`` read the hand-off views
+of final-16 back with 0.1.4 at +0.207 ns of setup and +0.024 ns of hold at worst, no corner
+negative. The electrical check failed in both on one pin::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_writer.demap_word0[45]_reg/Q
+    307.3 fF (at most 300)
+
+The demapper's output words drive the data pins of both symbol-buffer macros of a bank across
+channel C, and these registers sit close to their 300 fF limit in every build (296.1 fF on
+``demap_word1[8]`` in release 1.0). eco-16 upsized the four that were over. eco2-16 found none over,
+but rerouted every net for the one antenna net left, and the new wire put ``demap_word0[45]`` from
+296 fF to 307 fF. The ECO rounds now also upsize the driver of every pin within 5% of its slew or
+capacitance limit before they route again. On final-16 that is three ``demap_word`` registers (one
+over, two at 299.9 and 293.9 fF) and one AOI gate at 2.43 ns of 2.51 on a net that case analysis
+holds constant in sign-off, which has no stronger cell and is left as it is. The own checks that
+need no sign-off run passed on final-16 (feed points, floorplan, scan through 9 chains, four-state,
+latency 6 cycles on the RTL and the netlist, throughput 1,945 cycles, no TopMetal2 and an SRAM
+clock lead of 0.995 to 1.099 ns, clock skew). The electromigration check failed because no IR run
+was made on final-16.

@@ -101,8 +101,21 @@ route-16   9e8bbc5     detailed    +0.279     0         +0.151 slow  0         0
                                                         +0.024 fast                     instances; trunk 0 of 129 off the column
 t114-r16   9e8bbc5     sign-off    +0.279     0         +0.023 fast  .         .       --only timing on route-16: the flow's figures to
                                                         +0.076 typ                      1 ps; the same 4 cap pins over; port skew 0.229
-eco-16     9e8bbc5     ECO round   .          .         .            .         .       stopped: 316 diodes on global-route estimates,
+eco-16a    9e8bbc5     ECO round   .          .         .            .         .       stopped: 316 diodes on global-route estimates,
                                                                                         then GRT-0232 (congestion) in their route
+eco-16     8f1d4cf     ECO round   +0.241     0         +0.178 slow  0         0       4 flops upsized; antennas on the new wires: 35
+                                                        +0.025 fast                     and 4 diodes, 1 net left
+eco2-16    8f1d4cf     ECO round   +0.207     0         +0.145 slow  0         0       no edit; full reroute for the antenna net, 0 left
+                                                        +0.024 fast
+diodes-16  8f1d4cf     antenna     .          .         .            .         0       no antenna net, no round
+final-16   8f1d4cf     final       +0.207     0         +0.145 slow  .         .       clock-pin slew 58 ps at typical; 59% (flow's
+                                                        +0.024 fast                     timing, libs.ref 0.1.4)
+t114-f16   8f1d4cf     sign-off    +0.207     0         +0.024 fast  .         .       --only timing on final-16, libs.ref 0.1.4: slack
+                                                        +0.073 typ                      passes; 1 cap pin over (demap_word0[45], 307 fF)
+t113-f16   8f1d4cf     sign-off    +0.584     0         +0.053 fast  .         .       the same with the platform's 0.1.3: slack passes,
+                                                        +0.101 typ                      the same pin over (306.9 fF)
+views-16   7d739c7     views       +0.207     0         +0.024 fast  .         .       make views views-check on final-16: PASS, no
+                                                                                        negative slack at any corner in either mode
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,

@@ -68,8 +68,10 @@ Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PAS
 Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 IHP SG13G2 PDK in `$PDK_ROOT/ihp-sg13g2`. Nothing of the PDK is copied into the repository; the
 flow's setup stage makes a run-time copy under build/ without the 2048x64 macro. The cell
-Liberty of that copy comes from the OpenROAD platform in `$FLOW_HOME`, the release that sign-off
-times with, with the antenna diode's fanout load set to 0 as sign-off counts it.
+Liberty of that copy is the kit's libs.ref release (0.1.4), which sign-off also times with at
+every corner, with the antenna diode's fanout load set to 0 as sign-off counts it. The same
+sign-off configuration times with the OpenROAD platform's earlier release (0.1.3) when run with
+`-D cell_liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib`.
 
 The test command, which CI runs through `.ci/run`:
 
