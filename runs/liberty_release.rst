@@ -199,9 +199,54 @@ channel C, and these registers sit close to their 300 fF limit in every build (2
 but rerouted every net for the one antenna net left, and the new wire put ``demap_word0[45]`` from
 296 fF to 307 fF. The ECO rounds now also upsize the driver of every pin within 5% of its slew or
 capacitance limit before they route again. On final-16 that is three ``demap_word`` registers (one
-over, two at 299.9 and 293.9 fF) and one AOI gate at 2.43 ns of 2.51 on a net that case analysis
-holds constant in sign-off, which has no stronger cell and is left as it is. The own checks that
+over, two at 299.9 and 293.9 fF) and one ``sg13g2_a22oi_1`` of the reader's E6 select, whose
+output runs about 760 um across channel C to its NAND gate (185 fF of wire, a slew of 2.43 ns
+against the pin's limit of 2.51 ns at slow). That gate has no stronger cell and is left as it is.
+Its slew is within the Liberty limit and its path's time is counted, but a repeater would be the
+better layout. The own checks that
 need no sign-off run passed on final-16 (feed points, floorplan, scan through 9 chains, four-state,
 latency 6 cycles on the RTL and the netlist, throughput 1,945 cycles, no TopMetal2 and an SRAM
 clock lead of 0.995 to 1.099 ns, clock skew). The electromigration check failed because no IR run
 was made on final-16.
+
+The ECO rounds were run again from route-16 with that change (eco-17, eco2-17). eco-17 upsized
+eight drivers (four pins over, five more within 5%), eco2-17 two more flops near their limits. A
+second ECO process, started by a make target that depended on the final views while the flow ran,
+wrote into build/eco for 30 minutes before it was stopped, and it overwrote eco-17's log. The
+database in build/eco is the one that eco-17 wrote at its end, a quarter of an hour after that process had
+stopped. eco-17's figures in the runs table come from eco2-17's first report, which times the
+database and parasitics that eco-17 wrote.
+
+Final-17 under sign-off's timing
+--------------------------------
+
+The antenna stage mended the one net that eco2-17 left in two rounds, and the final stage wrote
+final-17 (SHA-256 ``10dcd30a...`` of build/final/basslet_deint.odb). ``signoff run --only timing``
+on it passed every item with both releases (runs t114-f17 and t113-f17)::
+
+    SIGNOFF PARTIAL basslet_deint (not signed off): 8 passed; not run: lock, design, ...
+    figures: period_ns=10 setup_slack_ns=0.17876 hold_slack_ns=0.026446 ...        (0.1.4)
+    figures: period_ns=10 setup_slack_ns=0.58523 hold_slack_ns=0.057109 ...        (0.1.3)
+
+=========================  ===========  ===========
+final-17                   0.1.3        0.1.4
+=========================  ===========  ===========
+setup, func, slow          +0.585       +0.179
+setup, func, typical       +2.820       +2.688
+setup, func, fast          +3.648       +3.609
+setup, shift, slow         +1.181       +0.977
+hold, slow (both modes)    +0.219       +0.182
+hold, typical (both)       +0.122       +0.089
+hold, fast (both)          +0.057       +0.026
+port skew                  0.232        0.231
+clock-pin slew, typical    58.4 ps      59.3 ps
+closest capacitance        282.3 fF     282.4 fF of 300 (``place9649``)
+closest slew               0.548 ns     0.549 ns of 0.595 (``u_tab_bs`` A_DIN[56])
+=========================  ===========  ===========
+
+The worst setup path is in demapper lane 0 (``lane_half[1].position[2].exp_copy[0]`` to
+``stage4_product[41]``, +0.179 ns), and only two endpoints have less than 0.3 ns. The worst hold
+paths at fast are the FEQ port and scan paths of the writer, as on final-15.
+
+What was not run on final-17 in this record: the whole sign-off run (function, logic, layout and
+decks groups), the IR-drop and electromigration checks, and the timing simulation.

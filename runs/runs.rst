@@ -116,6 +116,17 @@ t113-f16   8f1d4cf     sign-off    +0.584     0         +0.053 fast  .         .
                                                         +0.101 typ                      the same pin over (306.9 fF)
 views-16   7d739c7     views       +0.207     0         +0.024 fast  .         .       make views views-check on final-16: PASS, no
                                                                                         negative slack at any corner in either mode
+eco-17     4f4d20e     ECO round   +0.283     0         +0.173 slow  0         0       from route-16; 8 drivers of 9 pins within 5% of
+                                                        +0.026 fast                     a limit upsized (4 over); log lost, see record
+eco2-17    4f4d20e     ECO round   +0.179     0         +0.182 slow  0         0       0 over, 2 flops near a limit upsized; 1 antenna
+                                                        +0.029 fast                     net left
+diodes-17  4f4d20e     antenna     .          .         .            .         0       1 net, 2 rounds, no antenna net left
+final-17   4f4d20e     final       +0.179     0         +0.182 slow  .         .       clock-pin slew 59 ps at typical (flow's timing,
+                                                        +0.028 fast                     libs.ref 0.1.4)
+t114-f17   4f4d20e     sign-off    +0.179     0         +0.026 fast  .         .       --only timing on final-17, libs.ref 0.1.4: PASS,
+                                                        +0.089 typ                      closest 282.4 fF of 300; port skew 0.231
+t113-f17   4f4d20e     sign-off    +0.585     0         +0.057 fast  .         .       the same with the platform's 0.1.3: PASS
+                                                        +0.122 typ
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,

@@ -25,6 +25,14 @@ passed in the same run. The release run, `signoff run signoff/basslet_deint.toml
 same commit on the same final database, ended **SIGNOFF PASS** with 30 checks passed. signoff/pending lists nothing. The
 release note is doc/release.rst, and the run records are in runs/signoff.rst.
 
+**Release 1.1 is in progress** and is not signed off. It closes the block with the kit's current
+cell Liberty (libs.ref release 0.1.4) in the flow and in sign-off. Release 1.0's final database
+(final-15) reads -0.183 ns of setup slack at slow with 0.1.4, on two reader endpoints
+(runs/liberty_release.rst). The flow now times with 0.1.4 from synthesis on, and its latest
+final database (final-17, commit `4f4d20e`) passes sign-off's timing group with both releases.
+No whole sign-off run has been made on it yet, so the table below still gives release 1.0's
+figures, which were timed with the OpenROAD platform's Liberty (release 0.1.3).
+
 ## Targets and results
 
 Each figure names its run; the run records are in runs/. The back-end rows come from one `make
@@ -249,8 +257,12 @@ The design is flat, so flat timing across a hierarchy does not arise. signoff/pe
   checks the RTL against them, not them against the standard.
 - No run brings two queue events at the edge where a full reader queue retires its head. The
   reference model does not decide that case, so no case is generated for it.
-- The flow and sign-off time with the cell Liberty of the OpenROAD platform (release 0.1.3).
-  The kit's libs.ref has release 0.1.4, whose input-pin capacitance ranges read route-10 about
-  0.4 ns worse at slow (runs/extraction_gap.rst). The read-back of the hand-off views
-  (`make views-check`) times them with release 0.1.4 and reads -0.183 ns of setup slack at slow
-  in `func` on final-15, against +0.180 ns in sign-off.
+- Release 1.0 (final-15) was signed off with the OpenROAD platform's cell Liberty (release 0.1.3).
+  Timed with the kit's release 0.1.4, whose input-pin capacitance ranges load late paths about 9%
+  more than nominal at the median pin, it fails setup at slow in `func` by 0.183 ns on two reader
+  endpoints (runs/liberty_release.rst). The flow and sign-off now use 0.1.4, and final-17 passes
+  the timing group with both releases, but release 1.1 has not yet had its whole sign-off run.
+- One gate of the reader's E6 select (an `sg13g2_a22oi_1`) drives about 760 um of wire across
+  channel C, with a slew of 2.43 ns against its pin's limit of 2.51 ns at slow on final-16. It is
+  within the Liberty limit and sign-off counts its delay in the path's slack, but it has no
+  stronger cell, so the ECO round leaves it, and a repeater would be the better layout.
