@@ -127,6 +127,8 @@ t114-f17   4f4d20e     sign-off    +0.179     0         +0.026 fast  .         .
                                                         +0.089 typ                      closest 282.4 fF of 300; port skew 0.231
 t113-f17   4f4d20e     sign-off    +0.585     0         +0.057 fast  .         .       the same with the platform's 0.1.3: PASS
                                                         +0.122 typ
+views-17   d485303     views       +0.179     0         +0.028 fast  .         .       make views views-check on final-17: PASS, the
+                                                                                        timing models written and read back with 0.1.4
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,
