@@ -251,8 +251,10 @@ paths at fast are the FEQ port and scan paths of the writer, as on final-15.
 ``make views views-check`` wrote the hand-off views of final-17, the timing models with 0.1.4,
 and read them back with PASS. The read-back's worst slack is +0.179 ns of setup at slow and
 +0.028 ns of hold at fast in ``func``, and +0.977 ns and +0.028 ns in ``shift``, with no corner
-negative. ``make views-check-fault`` was run once on final-16's views, where each of its three
-faulty copies failed as it must (the views clocked at 8 ns read -1.793 ns at slow).
+negative. The new fault of ``make views-check-fault``, a copy of the views whose ``func`` SDC
+clocks ``clk`` at 8 ns, was made by hand on final-16's views with the target's commands, and
+``scripts/check_views --only timing`` failed on it as it must (-1.793 ns at slow). The target
+itself, with its two older faults, was not run through make in this session.
 
 What was not run on final-17 in this record: the whole sign-off run (function, logic, layout and
 decks groups), the IR-drop and electromigration checks, and the timing simulation.
