@@ -256,5 +256,11 @@ clocks ``clk`` at 8 ns, was made by hand on final-16's views with the target's c
 ``scripts/check_views --only timing`` failed on it as it must (-1.793 ns at slow). The target
 itself, with its two older faults, was not run through make in this session.
 
+``make own-checks`` on final-17 passed its first six checks (feed points, floorplan targets, scan
+shift through the 9 chains, four-state run, and the 6-cycle latency on the RTL and on the final
+netlist). The throughput run on the final netlist had not ended when this record was written,
+and the checks after it (TopMetal2 and SRAM clock lead, electromigration, clock skew) had not
+started.
+
 What was not run on final-17 in this record: the whole sign-off run (function, logic, layout and
 decks groups), the IR-drop and electromigration checks, and the timing simulation.
