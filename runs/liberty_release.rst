@@ -264,3 +264,11 @@ started.
 
 What was not run on final-17 in this record: the whole sign-off run (function, logic, layout and
 decks groups), the IR-drop and electromigration checks, and the timing simulation.
+
+Release 1.1
+-----------
+
+The rest of final-17's checks ran as release 1.1's sign-off (runs/signoff.rst): the release runs
+release-2 and release-3, the timing simulation tsim-17, the own checks, the 0.1.3 timing on the
+clean build (t113-s6) and its views (views-s6). One ``make signoff`` from an empty build folder
+(signoff-6) rebuilt every stage of final-17 byte for byte, eco-17 among them.

@@ -129,6 +129,20 @@ t113-f17   4f4d20e     sign-off    +0.585     0         +0.057 fast  .         .
                                                         +0.122 typ
 views-17   d485303     views       +0.179     0         +0.028 fast  .         .       make views views-check on final-17: PASS, the
                                                                                         timing models written and read back with 0.1.4
+tsim-17    4a13edb     timing sim  +0.179     0         +0.182 slow  .         .       make timing-sim on final-17 (SDF with 0.1.4): both
+                                                        +0.029 fast                     workloads pass, both fault copies fail
+release-2  4a13edb     sign-off    +0.179     0         +0.026 fast  .         0       --release on final-17: FAIL on record alone
+                                                        +0.089 typ                      (2,024 excepted endpoints, 2,026 recorded)
+rec-17     bfb2903     sign-off    +0.179     0         +0.026 fast  .         .       --only bench,size,placement,slack,exceptions
+                                                                                        --record on final-17: runs/signoff.csv renewed
+release-3  bfb2903     sign-off    +0.179     0         +0.026 fast  .         0       --release on final-17: SIGNOFF PASS, 30 passed;
+                                                        +0.089 typ                      46,006 cells, 59.2%, 18.3 mW
+build-18   4a13edb     final       +0.179     0         +0.182 slow  0         0       make signoff from an empty build: every stage to
+                                                        +0.028 fast                     final equal byte for byte to final-17's build
+t113-s6    4a13edb     sign-off    +0.585     0         +0.057 fast  .         .       --only timing on the clean build's final-17 with
+                                                        +0.122 typ                      0.1.3: PASS, as t113-f17
+views-s6   4a13edb     views       +0.179     0         +0.028 fast  .         .       make views views-check views-check-fault on the
+                                                                                        clean build: PASS, no corner negative
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,

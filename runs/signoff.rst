@@ -1,6 +1,160 @@
 Sign-off of the odd-b netlist
 =============================
 
+signoff-6, release-2 and release-3: release 1.1 from an empty build
+-------------------------------------------------------------------
+
+Release 1.1 is the flow of release 1.0 timed with the kit's libs.ref cell Liberty (release 0.1.4)
+from synthesis on (runs/liberty_release.rst). Its build of record, signoff-6, is one ``make
+signoff`` at ``4a13edb`` in a fresh clone whose build folder was empty, started at 19:58 UTC at the
+beginning of a session. ``4a13edb`` differs from the release commit ``bfb2903`` only in
+runs/signoff.csv, which ``make signoff`` writes with ``--record`` and does not read. The thread count
+was fixed at 8, and each stage's database came out byte for byte equal to the one of the build that
+made final-17 (``md5sum`` in both build folders):
+
+=========  ===================================  ===========================  =========
+stage      database                             final-17's build, signoff-6  written
+=========  ===================================  ===========================  =========
+synthesis  build/synth/basslet_deint.v          49ede46e, equal              19:58
+placement  build/place/basslet_deint.odb        85f42131, equal              20:04
+scan       build/scan/basslet_deint.odb         d6c3a8d5, equal              20:04
+tree       build/cts/basslet_deint.odb          15200995, equal              20:09
+route      build/route/basslet_deint.odb        ce2a2a56, equal              20:54
+ECO        build/eco/basslet_deint.odb          967b64ec, equal              21:45
+ECO 2      build/eco2/basslet_deint.odb         2350c44c, equal              22:39
+antenna    build/antenna/basslet_deint.odb      c6a3a2ff, equal              22:57
+final      build/final/basslet_deint.odb        c6a3a2ff, equal              22:58
+netlist    build/final/basslet_deint.v          21f2f89b, equal              22:58
+=========  ===================================  ===========================  =========
+
+The flow took 3 h 0 min (route 45 min, the two ECO rounds 50 and 52 min, the antenna stage 16 min)
+beside the other runs below. The synthesis netlist is still release 1.0's (49ede46e). eco-17's
+database in the working build, whose log a second ECO process had overwritten
+(runs/liberty_release.rst), is the one that a single ECO process writes.
+
+The sign-off run of signoff-6 (``signoff run --record``) started at 22:58 and had not ended when
+this record was written, nor had the own checks that follow it.
+
+release-2 is ``signoff run signoff/basslet_deint.toml --release`` at ``4a13edb``, started in the
+main checkout on final-17's build while the clean build ran. It took 1 h 57 min and failed on one
+item of its ``record`` check::
+
+    FAIL  record       15 of 16 items passed, 0 s
+            fail excepted_endpoints: 2024, recorded as 2026 (within 0.02)
+    SIGNOFF FAIL basslet_deint (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+runs/signoff.csv still held release 1.0's figures. The number of endpoints under the 16 timing
+exceptions, which the record holds exactly, went from 2,026 to 2,024, and the timed endpoints from
+26,797 to 26,794. The RTL and the netlist of synthesis are those of release 1.0, so the endpoints
+that changed are among the cells that the layout adds, which differ from placement on. Which
+endpoints they are was not read. Every other figure was within its 2%, and every other
+check passed. The bench, size, placement, slack and exceptions checks were run on final-17 with
+``--record`` to renew their figures (setup +0.179 ns, hold +0.026 ns, cell area 772,913 um2 and
+2,024 excepted endpoints), which is commit ``bfb2903``. The power and wire length figures, 1.1% and
+0.1% from release 1.0's, were left as they were.
+
+release-3 is the release run at ``bfb2903`` on the same database::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS basslet_deint: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It also took 1 h 57 min. Its DRC ran the release bars' 590 KLayout rules and found no marker, and
+LVS compared 198,267 instances, 46,375 nets and 495 ports with no fault.
+
+Both release runs judged build/final/basslet_deint.odb with SHA-256 ``10dcd30a...``. Their figures
+line, with 0.1.4 at every corner::
+
+    bench_symbol_cycles=1945 synth_cells=31197 die_area_um2=4.949e+06 core_area_um2=4.8711e+06
+    cell_area_um2=7.7291e+05 wire_length_um=3.1467e+06 power_mw=18.314 period_ns=10
+    setup_slack_ns=0.17876 hold_slack_ns=0.026446 timed_endpoints=26794 exceptions=16
+    excepted_endpoints=2024 max_delays_ns=10
+
+Against release 1.0 (signoff-5, timed with 0.1.3):
+
+==========================  ==================  ==================
+figure                      release 1.0, 0.1.3  release 1.1, 0.1.4
+==========================  ==================  ==================
+setup, func, slow           +0.180 ns           +0.179 ns
+setup, shift, slow          +1.870 ns           +0.977 ns
+hold, slow / typ / fast     +0.170 / +0.099 /   +0.182 / +0.089 /
+                            +0.055 ns           +0.026 ns
+port skew                   0.153 ns            0.231 ns
+clock-pin slew, typical     53.3 ps             59.3 ps
+closest capacitance         296.1 fF of 300     282.4 fF of 300
+closest slew, slow          0.534 of 0.595 ns   0.549 of 0.595 ns
+placed cells                46,206              46,006
+utilization                 59.2%               59.2%
+wire length                 3.143 m             3.147 m
+power, typical              18.1 mW             18.3 mW
+IR drop, VDD / VSS          0.14% / 0.14%       0.14% / 0.15%
+==========================  ==================  ==================
+
+The worst setup path is demapper lane 0's ``lane_half[1].position[2].exp_copy[0]`` to
+``stage4_product[41]``. In ``shift`` the worst path is, as in release 1.0, the ``rst_n`` input into
+the ring request register (``req_data[11]``, under the reset's ``set_max_delay`` of 10 ns). It reads
+0.89 ns less than in release 1.0, and it was not read stage by stage. The worst
+hold path at fast is the FEQ input ``feq_i1[2]`` into ``u_writer.beat_samples[14]`` (+0.026 ns),
+and at slow a writer register to register path (+0.182 ns).
+
+The ten items of ``make own-checks`` were run on final-17 in the working build as separate commands
+(the first six before ``4a13edb``, as runs/liberty_release.rst records, the rest at ``4a13edb``)
+and all passed.
+The electromigration check read the IR-drop run of release-2::
+
+    ok   slow clk: 5382 registers, arrivals 2.811 to 3.244 ns (mean 2.989), spread 0.434 ns
+    ok   fast clk: 5382 registers, arrivals 1.159 to 1.314 ns (mean 1.221), spread 0.156 ns
+    ok   u_sb_e1.u_macro/A_CLK: arrival 1.891 ns, lead 1.097 ns, band 0.90 to 1.20
+    ok   u_tab_bs.u_macro/A_CLK: arrival 1.991 ns, lead 0.998 ns, band 0.90 to 1.20
+    ok   VSS Metal1: 0 segments over, worst 0.331 of the limit, 0.086 mA on 0.26 um at (1193.31, 22.18)
+    ok   workload: symbol_cycles 1945, at most 2083
+
+The SRAM clock lead is 0.998 to 1.097 ns (0.971 to 1.067 ns in release 1.0), the ``ring_clk``
+spread 0.022 ns at slow and 0.012 ns at fast, and the nine chains hold 673, 673, 672, 673, 673, 673,
+672, 673 and 104 flops.
+
+t113-s6 is the timing group with the platform's release 0.1.3 (``-D
+cell_liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib --only timing --out build/signoff_t113``) on the
+clean build's final-17, at ``4a13edb``, whose configuration is that of ``bfb2903``::
+
+    SIGNOFF PARTIAL basslet_deint (not signed off): 8 passed; not run: lock, design, ...
+    figures: period_ns=10 setup_slack_ns=0.58523 hold_slack_ns=0.057109 timed_endpoints=26794 ...
+
+Every item passed, with the figures of t113-f17: setup +0.585 ns in ``func`` and +1.181 ns in
+``shift`` at slow, hold +0.219, +0.122 and +0.057 ns at slow, typical and fast, port skew 0.232 ns,
+clock-pin slew 58.4 ps, and the closest pins at 282.3 fF and 0.548 ns.
+
+tsim-17 is ``make timing-sim`` at ``4a13edb`` on final-17 in the working build, with SDF written from
+the 0.1.4 Liberty and sign-off's extraction. Both workload runs passed and both fault copies
+failed as they must, and the target ended with status 0::
+
+    PASS timing_sim: case workload on the final netlist, slow corner (setup 0.179, hold 0.182 ns),
+         inputs at the end of their budgets, 185390 of 185390 cycles and 37078 ring cycles compared,
+         11 symbols, 14583 LDPC words, 1943 ring responses, symbol_cycles 1945, 0 timing-check
+         violations in 12807 windows, 0 SDF annotation messages, 164 minutes
+    PASS timing_sim: case workload on the final netlist, fast corner (setup 3.565, hold 0.029 ns),
+         inputs at the start of their budgets, 185390 of 185390 cycles ..., 162 minutes
+    FAIL timing_sim: ... u_passthru.first_data[0]_reg made 10.3089 ns late ..., first mismatch:
+         cycle 35: pt_out_data (valid 1) expected ...21fbe got ...21fbf
+    FAIL timing_sim: ... u_passthru.first_data[0]_reg made 9.1095 ns late ..., 1 timing-check
+         violations in 12807 windows (first: setup pt_out_data_0__reg/D at 356.119 ns: data
+         0.276 ns from the clock edge, limit 0.402 ns)
+
+views-s6 is ``make views views-check`` and then ``make views-check-fault`` in the clean build, after
+its final stage. Both passed. The read-back times the views with 0.1.4 at every corner::
+
+    ok   timing func slow: worst setup slack 0.179 ns, hold 0.182 ns
+    ok   timing func fast: worst setup slack 3.607 ns, hold 0.028 ns
+    ok   timing shift slow: worst setup slack 0.977 ns, hold 0.183 ns
+    ok   timing shift fast: worst setup slack 6.492 ns, hold 0.028 ns
+    ok   netlist build/views/basslet_deint.pwr.v: 198267 instances, 46375 nets, 495 ports with VDD and VSS
+    check_views: PASS
+
+and the fault target rejected all three faults, the fast clock at -1.821 ns of setup::
+
+    FAIL liberty build/faults/truncated.lib: sta exit 1
+    FAIL gds build/faults/topmetal2.gds: 1 shapes on TopMetal2 (134/*)
+    FAIL timing func slow: worst setup slack -1.821 ns, hold 0.182 ns
+
 signoff-5 and release-1: release 1.0 from an empty build
 --------------------------------------------------------
 

@@ -11,64 +11,65 @@ RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, which replace the withdrawn 2048x64 macr
 
 ![Routed layout, cells coloured by unit](runs/final.png)
 
-The picture shows the routed layout of release 1.0 (run final-15, the final views that
-signoff-5 judged): the eight SRAMs in two columns, the two demapper lanes (red and blue) filling
-the north band, the symbol-buffer write registers and the reader in channel C, the packer,
-deinterleaver and framer in the spine and the south band, and filler in grey. The pass-through
-trunk, which runs on TopMetal1 over the east column between its register stages at the north and
-south edges, is not drawn in this picture. runs/units.png is the same colouring on the placed
-design of an earlier run (place-9).
+The picture shows the routed layout of release 1.1 (run final-17): the eight SRAMs in two
+columns, the two demapper lanes (red and blue) filling the north band, the symbol-buffer write
+registers and the reader in channel C, the packer, deinterleaver and framer in the spine and the
+south band, and filler in grey. The pass-through trunk, which runs on TopMetal1 over the east
+column between its register stages at the north and south edges, is not drawn in this picture.
+runs/units.png is the same colouring on the placed design of an earlier run (place-9).
 
-**Release 1.0** is commit `f531680`. One `make signoff` from an empty build folder at that
-commit (run signoff-5) ended **SIGNOFF PASS** with 29 checks passed, and the project's own checks
-passed in the same run. The release run, `signoff run signoff/basslet_deint.toml --release` at the
-same commit on the same final database, ended **SIGNOFF PASS** with 30 checks passed. signoff/pending lists nothing. The
-release note is doc/release.rst, and the run records are in runs/signoff.rst.
+**Release 1.1** is commit `bfb2903`. It is closed with the kit's cell Liberty (libs.ref release
+0.1.4) at every corner, in the flow and in sign-off. The release run, `signoff run
+signoff/basslet_deint.toml --release` at that commit on its final database (final-17), ended
+**SIGNOFF PASS** with 30 checks passed, and sign-off's timing group passes on the same database
+with the OpenROAD platform's release 0.1.3 too. The build of record, one `make signoff` from an
+empty build folder (signoff-6), reproduced every stage up to final-17 byte for byte. Its sign-off
+run and own checks had not ended when this was written, so release 1.1 is not yet marked as
+signed off. signoff/pending lists nothing.
 
-**Release 1.1 is in progress** and is not signed off. It closes the block with the kit's current
-cell Liberty (libs.ref release 0.1.4) in the flow and in sign-off. Release 1.0's final database
-(final-15) reads -0.183 ns of setup slack at slow with 0.1.4, on two reader endpoints
-(runs/liberty_release.rst). The flow now times with 0.1.4 from synthesis on, and its latest
-final database (final-17, commit `4f4d20e`) passes sign-off's timing group with both releases.
-No whole sign-off run has been made on it yet, so the table below still gives release 1.0's
-figures, which were timed with the OpenROAD platform's Liberty (release 0.1.3).
+**Release 1.0** is commit `f531680`. It was closed and signed off with the OpenROAD platform's cell
+Liberty (release 0.1.3): one `make signoff` from an empty build folder (signoff-5) and the release
+run both ended **SIGNOFF PASS**. Timed with the kit's release 0.1.4, its final database fails
+setup at slow by 0.183 ns (runs/liberty_release.rst), which release 1.1 closes. The release
+notes of both releases are in doc/release.rst, and the run records in runs/signoff.rst.
 
 ## Targets and results
 
-Each figure names its run; the run records are in runs/. The back-end rows come from one `make
-signoff` of the release commit `f531680` (RTL `cd44832`) that began in an empty build folder:
-route-15, two ECO rounds (eco-15, eco2-15), the antenna stage (diodes-15), the final views
-(final-15) and the whole sign-off run on them (signoff-5, runs/signoff.rst). The README's figures
-come from commit `f531680`.
+Each figure names its run and, for timing, the cell Liberty release that it was timed with; the
+run records are in runs/. Sign-off's figures are those of the release run release-3 (`signoff run
+--release` at `bfb2903`) on final-17, the final database of release 1.1, timed with the kit's
+libs.ref release 0.1.4 at every corner. The 0.1.3 figures are the timing group run with
+`-D cell_liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib` on the same database (t113-s6). The
+project's own scripts read 0.1.4. The README's figures come from commit `bfb2903`.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | `make test` on `1681c74`; `scripts/netlist_throughput` on final-15 |
-| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 16 cases) | `make test` on `1681c74`, signoff-5 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses | signoff-5 |
-| coverage | 90% lines and branches | 100% lines, 99.18% branches | signoff-5 |
-| cells | about 30,000 (the lock allows 44,000) | 31,197 at synthesis (5,486 flops); 46,206 placed, with the tree, repair, hold and SRAM pin buffers | signoff-5 |
-| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen; 59.2% placed | floorplan check on final-15, signoff-5 |
-| setup, slow | met in both modes | +0.180 ns in `func`, +1.870 ns in `shift` (signoff's own extraction and timing); the flow reads the same | signoff-5 |
-| hold | met at slow and fast | +0.170 ns slow, +0.099 ns typical, +0.055 ns fast (worst over both modes) | signoff-5 |
-| port skew | 0.5 ns (signoff's bar) | 0.153 ns | signoff-5 |
-| clock skew | (none given) | register arrival spread 0.423 ns at slow, 0.143 ns at fast in `clk`; 0.045 and 0.025 ns in `ring_clk` | `scripts/clock_skew` on final-15 |
-| clock-pin slew | 150 ps at typical (signoff) | met: at most 53 ps at typical | signoff-5 |
-| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.971 to 1.067 ns | `scripts/check_layout` on final-15 |
-| slew, capacitance | the Liberty limits | met at every corner; closest 296.1 fF against 300 (`demap_word1[8]`) and 0.534 ns against 0.595 (`u_di_1` A_DIN[1]) at slow | signoff-5 |
-| fanout | 8 (Liberty) | met | signoff-5 |
-| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | signoff-5 |
-| trunk | 129 nets on TopMetal1 over the east column | all 129 over the east column in the global routes, no overflow | route-15 |
-| equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | signoff-5 |
-| scan | shift through every chain | 9 chains (8 in `clk`, 1 of 104 flops in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-15 |
-| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (signoff-5's bench and gatesim). With routed delays (SDF, Icarus): the workload passes at slow with late inputs and at fast with early inputs (185,390 of 185,390 cycles, 0 timing-check violations in 12,808 windows, `symbol_cycles` 1,945 in both), and both copies with a pass-through flop made late fail as they must | signoff-5; `make timing-sim` at `f531680` on final-14's netlist and SPEF, which equal final-15's |
-| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-15 |
+| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | release-3; `scripts/netlist_throughput` on final-17 |
+| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 16 cases) | release-3 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses | release-3 |
+| coverage | 90% lines and branches | 100% lines, 99.18% branches | release-3 |
+| cells | about 30,000 (the lock allows 44,000) | 31,197 at synthesis (5,486 flops); 46,006 placed, with the tree, repair, hold and SRAM pin buffers | release-3 |
+| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen; 59.2% placed | floorplan check on final-17, release-3 |
+| setup, slow | met in both modes | 0.1.4: +0.179 ns in `func`, +0.977 ns in `shift`. 0.1.3: +0.585 and +1.181 ns | release-3; t113-s6 |
+| hold | met at slow and fast | 0.1.4: +0.182 ns slow, +0.089 ns typical, +0.026 ns fast (worst over both modes). 0.1.3: +0.219, +0.122, +0.057 ns | release-3; t113-s6 |
+| port skew | 0.5 ns (signoff's bar) | 0.231 ns with 0.1.4, 0.232 ns with 0.1.3 | release-3; t113-s6 |
+| clock skew | (none given) | register arrival spread 0.434 ns at slow, 0.156 ns at fast in `clk`; 0.022 and 0.012 ns in `ring_clk` (0.1.4) | `scripts/clock_skew` on final-17 |
+| clock-pin slew | 150 ps at typical (signoff) | met: at most 59.3 ps with 0.1.4, 58.4 ps with 0.1.3 | release-3; t113-s6 |
+| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.998 to 1.097 ns (0.1.4) | `scripts/check_layout` on final-17 |
+| slew, capacitance | the Liberty limits | met at every corner with both releases; closest 282.4 fF against 300 (`place9649`) and 0.549 ns against 0.595 (`u_tab_bs` A_DIN[56]) at slow with 0.1.4, 282.3 fF and 0.548 ns with 0.1.3 | release-3; t113-s6 |
+| fanout | 8 (Liberty) | met | release-3 |
+| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | release-3 |
+| trunk | 129 nets on TopMetal1 over the east column | all 129 over the east column in the global routes, no overflow | route-16 |
+| equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | release-3 |
+| scan | shift through every chain | 9 chains (8 of 672 or 673 flops in `clk`, 1 of 104 in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-17 |
+| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (release-3's bench and gatesim). With routed delays (SDF with 0.1.4, Icarus): the workload passes at slow with late inputs and at fast with early inputs (185,390 of 185,390 cycles, 0 timing-check violations in 12,807 windows, `symbol_cycles` 1,945 in both), and both copies with a pass-through flop made late fail as they must | release-3; `make timing-sim` at `4a13edb` on final-17 (tsim-17) |
+| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-17 |
 | pass-through | exactly 2 cycles | checked every cycle by the bench | bench, all runs |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% on VDD (1.64 mV), 0.14% on VSS (1.73 mV) | signoff-5 |
-| electromigration | the technology LEF's DC limits | at most 0.432 of a limit | `scripts/em_check` on signoff-5 |
-| DRC, LVS | clean | DRC clean (0 violations), LVS clean | signoff-5 |
-| power | (none given) | 18.1 mW at typical on the bench workload (8.7 mW of it in the clock network) | signoff-5 |
-| hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written and read back clean, parasitics included | `make views views-check` on final-15 |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% on VDD (1.68 mV), 0.15% on VSS (1.76 mV), at typical with 0.1.4 | release-3 |
+| electromigration | the technology LEF's DC limits | at most 0.331 of a limit | `scripts/em_check` on release-2's IR run |
+| DRC, LVS | clean | DRC clean (0 violations, the release bars' 590 rules), LVS clean | release-3 |
+| power | (none given) | 18.3 mW at typical with 0.1.4 on the bench workload (8.8 mW of it in the clock network) | release-3 |
+| hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written with 0.1.4 and read back clean, parasitics included; the read-back times the views with 0.1.4 at +0.179 ns setup and +0.028 ns hold at worst | `make views views-check` on final-17 in the build of signoff-6 (views-s6) |
 
 ## Using the repository
 
@@ -104,7 +105,7 @@ sign-off command's twelve runs.
 | `grt` | global route of the placed design, with the trunk report |
 | `scan`, `cts`, `route`, `eco`, `eco2`, `antenna`, `final` | scan chains, clock tree, detailed routing, two ECO rounds on the routed database (the second from the first's database and parasitics), antenna diodes with an incremental detailed route, final views and GDS |
 | `views` | hand-off views from the final database to build/views (below) |
-| `views-check`, `views-check-fault` | each view read back by the tool that uses it; the read-back shown failing on a truncated Liberty file and a GDS with a TopMetal2 shape |
+| `views-check`, `views-check-fault` | each view read back by the tool that uses it; the read-back shown failing on a truncated Liberty file, a GDS with a TopMetal2 shape and an SDC with a faster clock |
 | `signoff` | everything through `final`, then `signoff run signoff/basslet_deint.toml --record` and `own-checks`; fails if any of them fails. Not run by CI |
 | `own-checks` | the project's own checks on the final views (below) |
 | `netlist-checks-fault` | the netlist latency check on a copy of the final netlist with the reader's E5 valid flag one flop late (tests/own/late_reader.sed) and on one without the `reader_copy` net, and the throughput check with a bound of 1,900 cycles; passes only if all three fail. Not run by CI |
@@ -156,23 +157,26 @@ flow/order_liberty.py then puts the pins in the order of the interface (clocks, 
 FEQ, pass-through, LDPC, ring, scan) with buses kept whole. The SDC of each mode is the mode's
 constraints as OpenROAD read them on the final layout, with every port budget tied to the
 register clock pin that is nearest the mean arrival at all three corners, so it needs no
-sign-off helper. The results below are from final-15's database, written by `make views` and
-read back by `make views-check` in the build of signoff-5.
+sign-off helper. The timing models and the read-back's timing use the kit's cell Liberty
+release 0.1.4. The results below are from final-17's database, written by `make views` and read
+back by `make views-check` in the build of signoff-6 at `4a13edb` (views-s6).
 
 | view | file under build/views | read back by | result |
 |---|---|---|---|
 | layout | basslet_deint.gds, the final stage's stream | KLayout | one top cell, basslet_deint, with the die's extent (0, 0 to 1,951.20, 2,536.38 um) and no shape on TopVia2 or TopMetal2 |
 | abstract | basslet_deint.lef | OpenROAD `read_lef` | class BLOCK of the die's size, 493 port bits each on its edge and layer, 16 VDD and 16 VSS straps on TopMetal1 at 39.6 + 120 k and 99.6 + 120 k um, obstructions on Metal1 to Metal5 and TopMetal1 and nothing on TopMetal2 |
-| timing models | basslet_deint_slow.lib, basslet_deint_typ.lib, basslet_deint_fast.lib | OpenSTA `read_liberty` | 29 pins and buses in the interface order, VDD and VSS as pg_pin, 241 setup, 237 hold and 246 clock-to-output arcs, `clk` to `ldpc_valid` 3.889, 2.380 and 1.544 ns at slow, typical and fast |
-| netlist | basslet_deint.v | OpenSTA, with the SPEF and SDC | 46,214 instances, 493 ports, linked without a warning |
-| netlist with supplies | basslet_deint.pwr.v | OpenROAD, against the kit's LEF | 198,218 instances with the fill, all 396,444 supply pins on VDD or VSS |
+| timing models | basslet_deint_slow.lib, basslet_deint_typ.lib, basslet_deint_fast.lib | OpenSTA `read_liberty` | 29 pins and buses in the interface order, VDD and VSS as pg_pin, 241 setup, 237 hold and 246 clock-to-output arcs, `clk` to `ldpc_valid` 4.109, 2.512 and 1.624 ns at slow, typical and fast |
+| netlist | basslet_deint.v | OpenSTA, with the SPEF and SDC | 46,014 instances, 493 ports, linked without a warning |
+| timing | the netlist, SPEF and SDC | OpenSTA with the kit's Liberty, every corner | worst setup +0.179 ns in `func` and +0.977 ns in `shift` at slow, worst hold +0.028 ns at fast in both, no corner negative |
+| netlist with supplies | basslet_deint.pwr.v | OpenROAD, against the kit's LEF | 198,267 instances with the fill, all 396,542 supply pins on VDD or VSS |
 | parasitics | basslet_deint.slow.spef, basslet_deint.typ.spef, basslet_deint.fast.spef | OpenSTA `read_spef` | every loaded net annotated in both modes |
 | constraints | basslet_deint.func.sdc, basslet_deint.shift.sdc | OpenSTA `read_sdc` | read without a warning and `check_setup` clean in both modes |
 
-`make views-check-fault` makes a Liberty file cut off after 100,000 bytes and a copy of the GDS
-with one TopMetal2 box (tests/faults/topmetal2_shape.py) under build/faults, and passes only if
-the read-back rejects both (OpenSTA reports a `syntax error` at line 4299, KLayout one shape on
-TopMetal2).
+`make views-check-fault` makes a Liberty file cut off after 100,000 bytes, a copy of the GDS
+with one TopMetal2 box (tests/faults/topmetal2_shape.py) and a copy of the views whose `func` SDC
+clocks `clk` at 8 ns under build/faults, and passes only if the read-back rejects all three. In
+views-s6 OpenSTA reported a `syntax error` at line 4299, KLayout one shape on TopMetal2, and the
+timing -1.821 ns of setup at slow.
 
 ## Layout of the repository
 
@@ -236,6 +240,20 @@ database came out byte for byte equal to the one of signoff-4's build, final-15 
 and signoff-5 reads the same figures. The release run and the timing simulation judged that same
 database. doc/release.rst is the release note.
 
+**Release 1.1.** The kit's libs.ref cell Liberty (release 0.1.4) gives every input pin a
+capacitance range where the platform's 0.1.3 gives one figure, and the timer loads late paths with
+the upper end (1.089 of nominal at the median pin). Release 1.0's layout read -0.183 ns at slow with
+it. The flow's run-time kit now takes its cell Liberty from libs.ref (`9e8bbc5`), so synthesis,
+placement, the tree, routing and both ECO rounds size and repair with 0.1.4, and
+signoff/basslet_deint.toml names the libs.ref file of each corner, with a variable that selects
+0.1.3 instead. The flow's slack again agrees with sign-off's, to 1 ps on route-16. The RTL needed no
+change: the reader's failing path was a matter of pin loads, and with placement sized for 0.1.4 it
+reads +1.156 ns. Two ECO faults that the new layout showed were fixed in the ECO script. Its
+antenna repair ran before the reroute and put diodes on global routes until the incremental route
+failed (`8f1d4cf`), and a demapper output register within a few femtofarads of its limit went over
+when the second round rerouted its net, so each round now upsizes the driver of every pin within
+5% of its slew or capacitance limit (`4f4d20e`). runs/liberty_release.rst has the record.
+
 The design is flat, so flat timing across a hierarchy does not arise. signoff/pending is empty.
 
 ## Known weaknesses
@@ -257,12 +275,19 @@ The design is flat, so flat timing across a hierarchy does not arise. signoff/pe
   checks the RTL against them, not them against the standard.
 - No run brings two queue events at the edge where a full reader queue retires its head. The
   reference model does not decide that case, so no case is generated for it.
-- Release 1.0 (final-15) was signed off with the OpenROAD platform's cell Liberty (release 0.1.3).
-  Timed with the kit's release 0.1.4, whose input-pin capacitance ranges load late paths about 9%
-  more than nominal at the median pin, it fails setup at slow in `func` by 0.183 ns on two reader
-  endpoints (runs/liberty_release.rst). The flow and sign-off now use 0.1.4, and final-17 passes
-  the timing group with both releases, but release 1.1 has not yet had its whole sign-off run.
+- Release 1.0 (final-15) fails setup at slow in `func` by 0.183 ns when it is timed with the
+  kit's cell Liberty release 0.1.4 (runs/liberty_release.rst). A chip that takes release 1.0 and
+  times it with 0.1.4 sees that path fail. Release 1.1 passes with both releases.
+- Hold at fast has 26 ps of margin with 0.1.4 (57 ps with 0.1.3), on the FEQ input `feq_i1[2]`
+  into the writer's beat register. Hold on the FEQ inputs is timed with the budget's minimum
+  input delay of 0 ns, so any clock skew at the chip that makes the FEQ's data arrive earlier
+  than that comes out of this margin.
 - One gate of the reader's E6 select (an `sg13g2_a22oi_1`) drives about 760 um of wire across
-  channel C, with a slew of 2.43 ns against its pin's limit of 2.51 ns at slow on final-16. It is
-  within the Liberty limit and sign-off counts its delay in the path's slack, but it has no
-  stronger cell, so the ECO round leaves it, and a repeater would be the better layout.
+  channel C, with a slew of 2.43 ns against its pin's limit of 2.51 ns at slow on final-16, and
+  still within 5% of that limit on final-17 (the ECO log of eco2-17). It is within the Liberty
+  limit and sign-off counts its delay in the path's slack, but it has no stronger cell, so the ECO
+  round leaves it, and a repeater would be the better layout.
+- Sign-off's rtl check proves 19,081 of 19,199 compare points; the other 118, lane products of the
+  demapper, rest on 20,000 random cycles. DRC treats the SRAMs as black boxes and checks no
+  density, the release run leaves out the kit's extra DRC rules on a design of this size, and
+  power leaves out glitches.
