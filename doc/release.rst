@@ -26,8 +26,14 @@ with release 0.1.3 and the hand-off views on the clean build.
 Verdicts
 ~~~~~~~~
 
-``make signoff`` (signoff-6) had reproduced final-17 and was in its sign-off run when this note was
-written, so its verdict is not given here.
+The sign-off run of ``make signoff`` (signoff-6, ``signoff run --record`` on the clean build's
+final-17)::
+
+    SIGNOFF PASS basslet_deint: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its DRC ran all 862 rules of the kit's deck and found no marker. Its own checks were still running
+when this note was written. The first six (feed points, floorplan targets, scan shift, four-state
+run and both latency runs) had passed.
 
 The ten items of ``make own-checks`` were each run on final-17 in the working build, as separate
 commands rather than as one ``make own-checks``, and all passed (the electromigration check on the
@@ -121,8 +127,7 @@ Nothing is listed in signoff/pending. These remain, and the README lists them wi
 - One gate of the reader's E6 select (an ``sg13g2_a22oi_1``) drives about 760 um of wire across
   channel C. Its slew is within its pin's limit, but it has no stronger cell, and a repeater would
   be the better layout.
-- The sign-off run and the own checks of ``make signoff`` (signoff-6) had not ended when this
-  note was written.
+- The own checks of ``make signoff`` (signoff-6) had not ended when this note was written.
 
 Release 1.0
 -----------

@@ -8,8 +8,8 @@ basslet_deint,exceptions,16
 basslet_deint,hold_slack_ns,0.026446
 basslet_deint,max_delays_ns,10
 basslet_deint,period_ns,10
-basslet_deint,power_mw,18.1151
+basslet_deint,power_mw,18.3139
 basslet_deint,setup_slack_ns,0.178764
 basslet_deint,synth_cells,31197
-basslet_deint,timed_endpoints,26797
-basslet_deint,wire_length_um,3.1433e+06
+basslet_deint,timed_endpoints,26794
+basslet_deint,wire_length_um,3.14671e+06

@@ -32,8 +32,20 @@ beside the other runs below. The synthesis netlist is still release 1.0's (49ede
 database in the working build, whose log a second ECO process had overwritten
 (runs/liberty_release.rst), is the one that a single ECO process writes.
 
-The sign-off run of signoff-6 (``signoff run --record``) started at 22:58 and had not ended when
-this record was written, nor had the own checks that follow it.
+The sign-off run of signoff-6 (``signoff run --record``) ran from 22:58 to 01:31 (2 h 33 min), on
+build/final/basslet_deint.odb with SHA-256 ``10dcd30a...``::
+
+    PASS  drc          3 of 3 items passed, 8950 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS basslet_deint: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure of its report equals release-2's and release-3's (setup +0.179 ns, hold +0.026 ns,
+port skew 0.231 ns, IR drop 0.14% and 0.15%, 18.3 mW, 46,006 cells), and its DRC ran all 862 rules
+of the kit's deck with no marker. runs/signoff.csv is its record, which differs from that of
+``bfb2903`` in the power, wire length and timed endpoint figures that the partial record left.
+The own checks of ``make signoff`` were still running when this record was written. The first
+six had passed (feed points, floorplan targets, scan shift, four-state run, latency on the RTL and
+on the final netlist).
 
 release-2 is ``signoff run signoff/basslet_deint.toml --release`` at ``4a13edb``, started in the
 main checkout on final-17's build while the clean build ran. It took 1 h 57 min and failed on one

@@ -23,9 +23,10 @@ runs/units.png is the same colouring on the placed design of an earlier run (pla
 signoff/basslet_deint.toml --release` at that commit on its final database (final-17), ended
 **SIGNOFF PASS** with 30 checks passed, and sign-off's timing group passes on the same database
 with the OpenROAD platform's release 0.1.3 too. The build of record, one `make signoff` from an
-empty build folder (signoff-6), reproduced every stage up to final-17 byte for byte. Its sign-off
-run and own checks had not ended when this was written, so release 1.1 is not yet marked as
-signed off. signoff/pending lists nothing.
+empty build folder (signoff-6), reproduced every stage up to final-17 byte for byte, and its
+sign-off run ended **SIGNOFF PASS** with 29 checks passed. Its own checks were still running when
+this was written (the first six had passed), so release 1.1 is not yet marked as signed off.
+signoff/pending lists nothing.
 
 **Release 1.0** is commit `f531680`. It was closed and signed off with the OpenROAD platform's cell
 Liberty (release 0.1.3): one `make signoff` from an empty build folder (signoff-5) and the release
