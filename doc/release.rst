@@ -21,7 +21,9 @@ It was built twice from the same flow inputs: first stage by stage in the workin
 ``4a13edb`` (signoff-6), whose tree differs from ``bfb2903`` only in runs/signoff.csv. Every stage
 of the second build came out byte for byte equal to the first, final-17 among them. The release
 run and the timing simulation ran on the working build while the clean build ran, and the timing
-with release 0.1.3 and the hand-off views on the clean build.
+with release 0.1.3 and the hand-off views on the clean build. Commits after ``bfb2903`` change
+only this note, the README, the integration notes, the macro map and the run records, among them
+runs/signoff.csv, which now holds signoff-6's record.
 
 Verdicts
 ~~~~~~~~
@@ -31,13 +33,12 @@ final-17)::
 
     SIGNOFF PASS basslet_deint: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Its DRC ran all 862 rules of the kit's deck and found no marker. Its own checks were still running
-when this note was written. The first six (feed points, floorplan targets, scan shift, four-state
-run and both latency runs) had passed.
+Its DRC ran all 862 rules of the kit's deck and found no marker. ``make own-checks`` then passed
+all ten items in the same run, and ``make signoff`` ended without an error, 6 h 16 min after it
+started.
 
-The ten items of ``make own-checks`` were each run on final-17 in the working build, as separate
-commands rather than as one ``make own-checks``, and all passed (the electromigration check on the
-IR-drop run of release-2).
+Before that, the ten items had each been run on final-17 in the working build as separate
+commands, with the same figures (the electromigration check on the IR-drop run of release-2).
 
 The release run (release-3, ``signoff run signoff/basslet_deint.toml --release`` at ``bfb2903`` on
 final-17)::
@@ -127,7 +128,6 @@ Nothing is listed in signoff/pending. These remain, and the README lists them wi
 - One gate of the reader's E6 select (an ``sg13g2_a22oi_1``) drives about 760 um of wire across
   channel C. Its slew is within its pin's limit, but it has no stronger cell, and a repeater would
   be the better layout.
-- The own checks of ``make signoff`` (signoff-6) had not ended when this note was written.
 
 Release 1.0
 -----------

@@ -140,7 +140,8 @@ release-3  bfb2903     sign-off    +0.179     0         +0.026 fast  .         0
 build-18   4a13edb     final       +0.179     0         +0.182 slow  0         0       make signoff from an empty build: every stage to
                                                         +0.028 fast                     final equal byte for byte to final-17's build
 signoff-6  4a13edb     sign-off    +0.179     0         +0.026 fast  .         0       make signoff from an empty build, final-17:
-                                                        +0.089 typ                      SIGNOFF PASS, 29 passed; 862 DRC rules clean
+                                                        +0.089 typ                      SIGNOFF PASS, 29 passed; 862 DRC rules clean;
+                                                                                        own checks pass
 t113-s6    4a13edb     sign-off    +0.585     0         +0.057 fast  .         .       --only timing on the clean build's final-17 with
                                                         +0.122 typ                      0.1.3: PASS, as t113-f17
 views-s6   4a13edb     views       +0.179     0         +0.028 fast  .         .       make views views-check views-check-fault on the

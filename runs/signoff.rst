@@ -43,9 +43,11 @@ Every figure of its report equals release-2's and release-3's (setup +0.179 ns, 
 port skew 0.231 ns, IR drop 0.14% and 0.15%, 18.3 mW, 46,006 cells), and its DRC ran all 862 rules
 of the kit's deck with no marker. runs/signoff.csv is its record, which differs from that of
 ``bfb2903`` in the power, wire length and timed endpoint figures that the partial record left.
-The own checks of ``make signoff`` were still running when this record was written. The first
-six had passed (feed points, floorplan targets, scan shift, four-state run, latency on the RTL and
-on the final netlist).
+``make own-checks`` followed in the same run and passed all ten items, with the figures of the
+working build below (SRAM clock lead 0.998 to 1.097 ns, electromigration 0.331 of the Metal1 limit,
+``clk`` spread 0.434 ns at slow, ``workload: symbol_cycles 1945, at most 2083``, chains of 673,
+672 and 104 flops). ``make signoff`` ended at 02:14 without an error, 6 h 16 min after it
+started.
 
 release-2 is ``signoff run signoff/basslet_deint.toml --release`` at ``4a13edb``, started in the
 main checkout on final-17's build while the clean build ran. It took 1 h 57 min and failed on one

@@ -18,15 +18,14 @@ south band, and filler in grey. The pass-through trunk, which runs on TopMetal1 
 column between its register stages at the north and south edges, is not drawn in this picture.
 runs/units.png is the same colouring on the placed design of an earlier run (place-9).
 
-**Release 1.1** is commit `bfb2903`. It is closed with the kit's cell Liberty (libs.ref release
-0.1.4) at every corner, in the flow and in sign-off. The release run, `signoff run
-signoff/basslet_deint.toml --release` at that commit on its final database (final-17), ended
-**SIGNOFF PASS** with 30 checks passed, and sign-off's timing group passes on the same database
-with the OpenROAD platform's release 0.1.3 too. The build of record, one `make signoff` from an
-empty build folder (signoff-6), reproduced every stage up to final-17 byte for byte, and its
-sign-off run ended **SIGNOFF PASS** with 29 checks passed. Its own checks were still running when
-this was written (the first six had passed), so release 1.1 is not yet marked as signed off.
-signoff/pending lists nothing.
+**Release 1.1** is commit `bfb2903`, signed off with the kit's cell Liberty (libs.ref release
+0.1.4) at every corner, in the flow and in sign-off. One `make signoff` from an empty build folder
+(signoff-6, at `4a13edb`, whose tree differs from `bfb2903` only in the record that `make signoff`
+writes) ended **SIGNOFF PASS** with 29 checks passed, and the project's own checks passed in the
+same run. The release run, `signoff run signoff/basslet_deint.toml --release` at `bfb2903` on the
+same final database (final-17), ended **SIGNOFF PASS** with 30 checks passed, and sign-off's timing
+group passes on that database with the OpenROAD platform's release 0.1.3 too. signoff/pending
+lists nothing.
 
 **Release 1.0** is commit `f531680`. It was closed and signed off with the OpenROAD platform's cell
 Liberty (release 0.1.3): one `make signoff` from an empty build folder (signoff-5) and the release
