@@ -1,0 +1,165 @@
+Power on the bench workload
+===========================
+
+Release 1.1 (final-17) draws 18.31 mW at typical in ``func`` over the bench workload, by sign-off's
+power check (run release-3). The specification's goal for release 1.2 is at most 15.5 mW on the
+same workload. This record reads where the power goes on final-17, names the causes and the fix for
+each, and then compares the runs that carry the fixes.
+
+The tables come from ``scripts/power_breakdown.py``. It sums sign-off's own instance table
+(power/instances.tsv of run signoff-6, byte for byte the database of release-3) over the clock
+networks that ``scripts/clock_levels.tcl`` walks from each clock port, and reads the enable duty of
+every clock gate from the workload's activity (activity/activity.tcl of the same run). The
+registers' clock pins alone come from ``scripts/power_estimate.tcl`` with ``POWER_CLOCK_ONLY`` set,
+which repeats sign-off's calculation with every other register pin held still. That calculation
+gives 18.31 mW on final-17 with its typical SPEF, as sign-off does.
+
+The workload
+------------
+
+The bench workload runs 185,397 cycles of ``clk``. The datapath is enabled in 16.2% of them (the
+CTRL.ENABLE register's duty), because the host first loads both tables over the 20 MHz ring.
+``feq_valid`` is high in 7.2% of the cycles, ``ldpc_valid`` in 7.9% and ``pt_in_valid`` in 84.8%,
+with random pass-through data. A power figure for this block is therefore mostly a figure for a
+block that waits, and the clock is most of it.
+
+Release 1.1 by part
+-------------------
+
+=================  ==========
+part               mW
+=================  ==========
+internal           11.940
+switching          6.358
+leakage            0.016
+clock network      8.791
+sequential         5.693
+combinational      3.157
+macros             0.673
+total              18.314
+=================  ==========
+
+By unit, with every cell of the clock networks apart:
+
+===================================  ======  ========  =====
+unit                                 cells   mW        share
+===================================  ======  ========  =====
+clock tree and gates                 2,096   8.791     48.0%
+pass-through                         644     3.437     18.8%
+deinterleaver                        377     1.261     6.9%
+top-level registers and logic        26,789  1.259     6.9%
+repair, hold, port and scan buffers  6,078   0.918     5.0%
+demapper, both lanes                 3,063   0.674     3.7%
+SRAM macros                          8       0.673     3.7%
+reader                               821     0.374     2.0%
+writer                               1,142   0.303     1.7%
+framer, packer, FIFOs, registers,    4,604   0.624     3.4%
+ring node, resets, SRAM wrappers
+===================================  ======  ========  =====
+
+The ``clk`` network by level, from the port down. Everything down to the group drivers (the gate
+copies and the group buffers) toggles in every cycle. The registers' figure is their whole power,
+and the last row is the part that their clock pins draw.
+
+===========================  =====  ========
+level                        cells  mW
+===========================  =====  ========
+trunk                        5      0.065
+spine runs and region taps   20     0.253
+region trees (builder's)     267    4.090
+balancing delay cells        19     0.061
+SRAM branch                  27     0.369
+gate copies                  707    1.521
+group buffers                37     0.137
+leaf buffers                 995    2.240
+registers, whole             5,486  5.693
+registers, clock pins alone  5,486  4.470
+``ring_clk`` tree            19     0.054
+===========================  =====  ========
+
+Clock gates
+-----------
+
+The ``clk`` registers are clocked in 19.3% of the cycles on average. The largest gated groups
+follow the FEQ beats, as they should:
+
+=================================  =========  ======  =====
+gate                               registers  copies  duty
+=================================  =========  ======  =====
+demapper lane 1, stage 1           300        33      0.072
+demapper lane 0, stage 1           300        34      0.072
+demapper lane 1, stage 2           244        20      0.072
+demapper lane 0, stage 2           244        25      0.072
+writer, symbol-buffer write        138        17      0.072
+pass-through, first stage          128        8       0.848
+pass-through, second stage         128        8       0.847
+demapper lane 1, stage 3           100        11      0.072
+demapper lane 0, stage 3           100        10      0.072
+demapper lane 1, stage 0           98         11      0.072
+=================================  =========  ======  =====
+
+Five gates, though, are open in most cycles with no data to load:
+
+====================================  =====  =========  =====  ===========
+gate                                  gates  registers  duty   mW below
+====================================  =====  =========  =====  ===========
+deinterleaver branch pointers         62     315        0.840  2.108
+output FIFO head                      1      66         0.932  0.439
+deinterleaver step registers          1      22         0.927  0.151
+pass-through stages                   2      256        0.848  2.003
+====================================  =====  =========  =====  ===========
+
+The pass-through gates follow ``pt_in_valid``, which the workload holds high in 85% of the cycles.
+The other three open whenever the datapath is disabled, so that their registers load their start
+value in every disabled cycle, although they already hold it after the first. That is 2.70 mW
+spent on holding zeros. The 271 ``clk`` registers without a gate (ring crossing payloads, counters
+and pipeline flags whose enables synthesis made into feedback multiplexers) and the 104 ``ring_clk``
+registers run in every cycle.
+
+SRAM macros
+-----------
+
+The eight macros draw 0.673 mW. No macro is enabled without an access: in each, the duty of A_MEN
+equals that of A_REN plus A_WEN.
+
+===========  =====  =====  =====  =====
+macro        mW     MEN    REN    WEN
+===========  =====  =====  =====  =====
+``di_0``     0.124  0.088  0.044  0.044
+``di_1``     0.119  0.086  0.043  0.043
+``sb_e0``    0.061  0.072  0.034  0.039
+``sb_o0``    0.062  0.073  0.034  0.039
+``sb_e1``    0.041  0.057  0.024  0.033
+``sb_o1``    0.041  0.058  0.025  0.033
+``tab_bs``   0.062  0.072  0.072  0.001
+``tab_to``   0.164  0.126  0.117  0.010
+===========  =====  =====  =====  =====
+
+Each tone is read from exactly one symbol-buffer macro (the four read duties add up to the
+``tab_to`` read duty). Two reads could be saved: ``tab_bs`` is read once per beat although a word
+holds the entries of two beats, and ``tab_to`` once per position although a word holds four. Both
+would change the reader's fixed pipeline for at most 0.15 mW, so neither is taken.
+
+Causes and fixes
+----------------
+
+Largest first:
+
+1. The clock above the group drivers runs in every cycle and reaches 744 sinks: 707 copies of the
+   clock gates, each for at most 16 registers within 120 um, and 37 group buffers. The builder's
+   region trees need 267 ``sg13g2_buf_8`` for them. With the gate copies, the trunk, the spine
+   runs and the SRAM branch this part draws about 6.4 mW. Fix: groups of up to 64 registers within
+   200 um, as many as 8 leaf buffers (the kit's fanout limit) can serve, and ``sg13g2_buf_4``
+   inside the region trees.
+2. Three gate enables open while the datapath is disabled, 2.70 mW below them. Fix in the RTL: a
+   branch pointer's gate opens while disabled only if the pointer is not zero, the step registers'
+   gate only if one of them is not zero, and the output FIFO head's only while ``ldpc_valid`` is
+   high (the head is zero whenever ``ldpc_valid`` is low, as the LDPC port requires). Every
+   register takes the same value in every cycle as before.
+3. The 995 leaf buffers are ``sg13g2_buf_8`` for 8 clock pins, 2.24 mW. A ``sg13g2_buf_4`` keeps
+   8 pins under the tree's slew target of 150 ps at slow and draws about half the internal power.
+   A ``sg13g2_buf_2`` does not (233 of 913 leaves over the target at slow in trial cts-v5).
+4. The pass-through's 3.44 mW is its function on this workload: 129 bits of random data in 85% of
+   the cycles, through two register stages and 2.5 mm of TopMetal1 each. Nothing is changed there.
+5. The 271 ``clk`` registers without a gate draw 1.89 mW with their group and leaf buffers. They
+   are left as they are for this release, since gating them means new enables in six units.
