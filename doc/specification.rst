@@ -32,6 +32,8 @@ tone-order latency                  6 cycles from the ``tab_to`` address registe
                                     packer input register
 pass-through latency                exactly 2 cycles
 static IR drop                      3% per rail
+power                               at most 15.5 mW at typical in ``func`` on the bench
+                                    workload
 outline                             rectangle, 1.3:1, long side north-south, 52% utilization
 layers                              Metal1 to TopMetal1 (TopMetal2 belongs to the chip)
 size                                about 31,000 cells plus eight 1024x64 SRAMs (see Size)
@@ -650,23 +652,28 @@ Clocking and power
 ``clk`` enters on the east edge and clocks every datapath register and all eight macros.
 ``ring_clk`` enters on the west edge and clocks only the ring node.
 
-Every register group with an enable has its own clock gate (``sg13g2_slgcp_1`` behind the clock
-gate wrapper), and ``test_mode`` holds every gate open. Every flop is a scan flop. There are nine
-scan chains, eight in the core domain and one in the ring domain, so no chain mixes domains.
+Every register group with an enable has its own clock gate (``sg13g2_slgcp_1`` behind the clock gate
+wrapper), and ``test_mode`` holds every gate open. A gate opens only in a cycle in which a register
+of its group may take a new value. While the datapath is disabled, the deinterleaver's pointer and
+step gates open only until their registers are back at zero, and the output FIFO head's only while
+``ldpc_valid`` is high, since the head is zero whenever ``ldpc_valid`` is low. Every flop is a scan
+flop. There are nine scan chains, eight in the core domain and one in the ring domain, so no chain
+mixes domains.
 
 The ``clk`` tree is built in the layout. A trunk of buffers takes the clock from its pin to the
 middle of channel C, where the register side and the SRAM branch part. The macro rows cut the logic
 into five regions (south band, the spine beside rows D and S1, channel C, the spine beside rows S2
 and T, north band), and each region gets a tap fed by a run along the spine and a tree of its own,
 so that no tree wire crosses a macro row. Below these trees every register sits two stages deep: a
-group driver at the centre of at most 16 nearby registers, then a leaf buffer for at most 8 of
-them. The group driver is a copy of the register's clock gate, or a plain buffer for a register
-without a gate. The copies of one gate share its enable and ``test_mode`` nets, so together they
-act as the single gate of the RTL, and a gate of a lane that spans several regions is copied into
-each of them. Delay cells then bring every tap to the latest one and every early group driver to
-the median group. The SRAM branch runs up and down the spine to the north and south bands and
-along channel C, with a buffer at least every 250 um and no wire over a macro, to one leaf buffer
-beside each clock pin.
+group driver at the centre of at most 64 registers within 200 um, then a leaf buffer
+(``sg13g2_buf_4``) for at most 8 of them, with at most 8 leaves to a driver. Everything above the
+group drivers toggles in every cycle, so the groups are as large as the fanout limit of 8 allows.
+The group driver is a copy of the register's clock gate, or a plain buffer for a register without a
+gate. The copies of one gate share its enable and ``test_mode`` nets, so together they act as the
+single gate of the RTL, and a gate of a lane that spans several regions is copied into each of them.
+Delay cells then bring every tap to the latest one and every early group driver to the median group.
+The SRAM branch runs up and down the spine to the north and south bands and along channel C, with a
+buffer at least every 250 um and no wire over a macro, to one leaf buffer beside each clock pin.
 
 The power grid uses Metal1 rails, Metal5 stripes across each macro's Metal4 supply pins (VDDARRAY
 joins VDD) and TopMetal1 straps, which are the block's supply pins. TopMetal2 carries nothing of

@@ -63,9 +63,15 @@ module basslet_deinterleaver #(
 
   // The next branch's slot address is prepared one word ahead, so the macro pins are driven from
   // registers and the pointer select and base add have a whole cycle of their own.
+  // While disabled the gate opens only until the registers are back at zero, since they hold zero
+  // from then on and a gate open in every idle cycle clocks them for nothing.
+  logic step_clear;
+
+  assign step_clear = ~enable & (branch != '0 | pointer_current != '0 | read_address != '0);
+
   basslet_clock_gate u_step_gate (
     .clk       (clk),
-    .enable    (word_valid | ~enable),
+    .enable    (word_valid | step_clear),
     .test_mode (test_mode),
     .gated_clk (step_clk)
   );
@@ -99,7 +105,7 @@ module basslet_deinterleaver #(
 
       basslet_clock_gate u_gate (
         .clk       (clk),
-        .enable    (~enable | (word_valid & branch == BRANCH_BITS'(j))),
+        .enable    ((~enable & pointer != '0) | (word_valid & branch == BRANCH_BITS'(j))),
         .test_mode (test_mode),
         .gated_clk (pointer_clk)
       );

@@ -51,9 +51,10 @@ module basslet_out_fifo (
 
   assign head_push = push & (position == 3'd0);
 
+  // The head is 0 whenever ldpc_valid is low, so a disable has to clear it only when a word is shown
   basslet_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (~enable | pop | head_push),
+    .enable    ((~enable & ldpc_valid) | pop | head_push),
     .test_mode (test_mode),
     .gated_clk (head_clk)
   );
