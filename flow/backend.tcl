@@ -19,20 +19,25 @@ set tie_separation 2.0
 # Clock tree
 # Every clk register hangs on a leaf buffer of at most $clock_leaf_size, under
 # a group driver of at most $clock_group_size registers: a copy of its clock
-# gate, or a group buffer in its place.
+# gate, or a group buffer in its place. Everything above the group drivers
+# toggles in every cycle, so the groups are as large as the fanout limit of 8
+# leaves allows, and a leaf is the smallest buffer that keeps 8 clock pins
+# under the slew target at slow.
 set clock_gate_master sg13g2_slgcp_1
 set clock_enable_buffer sg13g2_buf_2
-set clock_group_size 16
+set clock_group_size 64
 set clock_group_buffer sg13g2_buf_1
 set clock_leaf_size 8
-set clock_leaf_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
 # A group or leaf is at most this wide and tall (um), and is cut at a gap
 # between registers wider than the second figure
-set clock_group_span 120
+set clock_group_span 200
 set clock_group_gap 40
 # IHP's Liberty limits every net to a fanout of 8, clock nets too
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
+# Inside the region trees, which toggle in every cycle
+set cts_tree_buffer sg13g2_buf_4
 # The builder's sinks are the group drivers, four to a leaf buffer, which
 # keeps the wires of its last level short
 set cts_cluster_size 4
@@ -45,10 +50,11 @@ set clock_run_spacing 250
 # Register taps, then group drivers, are balanced to these (ns) at slow
 set clock_tap_tolerance 0.06
 set clock_group_tolerance 0.10
-# Clock pin slew at slow on estimates, and the buffer that splits a net over it
+# Clock pin slew at slow on estimates, the buffer that splits a net over it,
+# and the sizes that a driver of such a net steps up through
 set clock_slew_target 0.15
 set clock_slew_buffer sg13g2_buf_8
-set clock_slew_upsize sg13g2_buf_16
+set clock_slew_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Sinks within this distance (um, Manhattan) share one such buffer
 set clock_slew_radius 40.0
 # The SRAM clock pins lead the mean register clock by this much at slow
@@ -75,6 +81,10 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
 set detailed_route_iterations 64
+# A logic cell whose net runs longer than this (um) on the global routes gets
+# a buffer beside it to drive the wire
+set weak_driver_reach 500
+set weak_driver_buffer sg13g2_buf_4
 # Decap cells break M1.b next to some cells, so only plain fill is used
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 

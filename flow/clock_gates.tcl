@@ -38,6 +38,21 @@ proc split_sinks {iterms size} {
   return [concat [split_sinks [lrange $sorted 0 $cut-1] $size] [split_sinks [lrange $sorted $cut end] $size]]
 }
 
+# Groups of at most size sinks whose leaves fit the fanout limit. A group cut
+# at wide gaps can need more leaves than size / $clock_leaf_size, and is then
+# cut again.
+proc driver_groups {sinks size} {
+  set groups {}
+  foreach group [split_sinks $sinks $size] {
+    if {[llength [split_sinks $group $::clock_leaf_size]] > $::cts_max_fanout} {
+      lappend groups {*}[driver_groups $group [expr {([llength $group] + 1) / 2}]]
+    } else {
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
 proc place_at {inst center} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -121,7 +136,7 @@ foreach gate $gates {
   set largest [expr {max($largest, [llength $sinks])}]
   trunk_enable $gate
   set copies 0
-  foreach group [split_sinks $sinks $clock_group_size] {
+  foreach group [driver_groups $sinks $clock_group_size] {
     if {$copies == 0} {
       set driver $gate
       $output disconnect
@@ -149,7 +164,7 @@ set free [lmap iterm [$clock_net getITerms] {
   set iterm
 }]
 set buffer_groups 0
-foreach group [split_sinks $free $clock_group_size] {
+foreach group [driver_groups $free $clock_group_size] {
   set driver [odb::dbInst_create $block $group_master clkgroup_[incr buffer_groups]]
   [$driver findITerm A] connect $clock_net
   set net [new_clock_net clknet_group_$buffer_groups]

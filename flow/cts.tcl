@@ -225,7 +225,7 @@ set ring_net [[[$block findBTerm ring_clk] getNet] getName]
 clock_tree_synthesis -clk_nets [concat $tap_nets $ring_net] -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -distance_between_buffers $cts_buffer_distance -tree_buf $cts_tree_buffer -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 foreach inst $trunk_loads { $inst setPlacementStatus PLACED }
 
 # Fanout of the tree
@@ -345,7 +345,7 @@ proc delay_cell {gap} {
 # grouped by distance and each group gets a buffer at its centroid, so that
 # the long wires end on buffer inputs and every sink hangs on a short wire.
 # Buffer loads stay where they are. A buffer that drives such a net is first
-# made stronger, which keeps the depth of the tree. The SRAM branch is left
+# made one size stronger, which keeps the depth of the tree. The SRAM branch is left
 # to the lead adjustment below.
 proc clock_sinks {net} {
   return [lmap iterm [$net getITerms] {
@@ -402,10 +402,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   foreach item $slow_nets {
     lassign $item net slew
     set driver [[net_driver $net] getInst]
-    if {[is_buffer $driver] && [[$driver getMaster] getName] ne $clock_slew_upsize} {
-      $driver swapMaster [[ord::get_db] findMaster $clock_slew_upsize]
+    set size [lsearch $clock_slew_sizes [[$driver getMaster] getName]]
+    if {[is_buffer $driver] && $size >= 0 && $size < [llength $clock_slew_sizes] - 1} {
+      set stronger [lindex $clock_slew_sizes $size+1]
+      $driver swapMaster [[ord::get_db] findMaster $stronger]
       incr upsized
-      puts [format "  %s: %.3f ns at slow, driver made %s" [$net getName] $slew $clock_slew_upsize]
+      puts [format "  %s: %.3f ns at slow, driver made %s" [$net getName] $slew $stronger]
       continue
     }
     set groups [sink_groups [clock_sinks $net] $slew_radius]

@@ -136,10 +136,44 @@ foreach bit $trunk {
     }
   }
 }
+report_wire_length -net * -global_route -file build/route/wire_length.csv
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Long nets of logic cells
+# repair_design accepts a net whose slew is just inside the limit, and on
+# final-17 the reader's E6 select ran about 760 um from one a22oi_1 within 5%
+# of it. A logic cell (no buffer, register or macro) whose net the global
+# routes make longer than $weak_driver_reach keeps a short stub to a buffer
+# placed beside it, and the buffer drives the wire.
+set lengths [open build/route/wire_length.csv]
+gets $lengths
+set reach_buffers 0
+set reach_master [[ord::get_db] findMaster $weak_driver_buffer]
+while {[gets $lengths line] >= 0} {
+  lassign [regexp -all -inline {\S+} $line] tool name length
+  if {$length <= $weak_driver_reach} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  set driver [net_driver $net]
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  if {[is_buffer $inst] || [is_register $inst] || [[$inst getMaster] isBlock]} continue
+  set buffer [odb::dbInst_create $block $reach_master reach_buffer_$reach_buffers]
+  set stub [odb::dbNet_create $block reach_net_$reach_buffers]
+  $driver disconnect
+  $driver connect $stub
+  [$buffer findITerm A] connect $stub
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  incr reach_buffers
+  puts [format "long net %s: %.0f um from %s (%s), buffered" [$net getName] $length [$inst getName] [[$inst getMaster] getName]]
+}
+close $lengths
+puts "long nets of logic cells buffered: $reach_buffers"
 detailed_placement
 global_route -end_incremental -congestion_report_file build/route/congestion_repair.rpt
 foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
