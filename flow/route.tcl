@@ -138,16 +138,25 @@ foreach bit $trunk {
 }
 report_wire_length -net * -global_route -file build/route/wire_length.csv
 global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Long nets of logic cells
 # repair_design accepts a net whose slew is just inside the limit, and on
 # final-17 the reader's E6 select ran about 760 um from one a22oi_1 within 5%
-# of it. A logic cell (no buffer, register or macro) whose net the global
-# routes make longer than $weak_driver_reach keeps a short stub to a buffer
-# placed beside it, and the buffer drives the wire.
+# of it. A logic cell (no buffer, register, tie cell or macro) whose net the
+# global routes make longer than $weak_driver_reach keeps a short stub to a
+# buffer placed beside it, and the buffer drives the wire. This goes ahead of
+# repair_design, which then sizes what it built. Reset nets are left to their
+# trees from the placement stage.
+proc reaches_clears {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} { return 1 }
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] && [reaches_clears [[$inst getFirstOutput] getNet]]} { return 1 }
+  }
+  return 0
+}
+set tie_masters [list [lindex $tie_high 0] [lindex $tie_low 0]]
 set lengths [open build/route/wire_length.csv]
 gets $lengths
 set reach_buffers 0
@@ -161,6 +170,7 @@ while {[gets $lengths line] >= 0} {
   if {$driver eq ""} continue
   set inst [$driver getInst]
   if {[is_buffer $inst] || [is_register $inst] || [[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] getName] in $tie_masters || [reaches_clears $net]} continue
   set buffer [odb::dbInst_create $block $reach_master reach_buffer_$reach_buffers]
   set stub [odb::dbNet_create $block reach_net_$reach_buffers]
   $driver disconnect
@@ -174,6 +184,10 @@ while {[gets $lengths line] >= 0} {
 }
 close $lengths
 puts "long nets of logic cells buffered: $reach_buffers"
+
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file build/route/congestion_repair.rpt
 foreach inst $trunk_cells { $inst setPlacementStatus PLACED }
