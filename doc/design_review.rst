@@ -141,3 +141,45 @@ findings on the timing text are below.
      - low
      - Size gives the count of the synthesis of the new demapper; the outline stays as frozen
      - synthesis of the odd-b RTL (run synth-4)
+
+Review of the power recovery
+----------------------------
+
+Release 1.2 changes three clock-gate enables in the RTL (the deinterleaver's branch pointers and
+step registers and the output FIFO head no longer open in every disabled cycle) and the clock
+structure of the layout (groups of up to 64 registers, ``sg13g2_buf_4`` leaves and tree buffers),
+and adds a buffering rule for long nets of logic cells at the routing stage. One reviewer who had
+no part in the change read the requirements, the plan, the changed specification and the change.
+For the cycle-for-cycle claim the review built miters of the released and changed modules in
+SymbiYosys (smtbmc with z3, and abc pdr). The deinterleaver proved equivalent from any equal state
+with every input free, ``test_mode`` included. The output FIFO proved equivalent under the
+framer's own rule that it pushes only while the FIFO holds fewer than 4 words, which also proves
+that the head is zero whenever ``ldpc_valid`` is low. Those miters are not part of the
+repository. The review also ran the new group cutting on the release 1.1 scan database (at most 8
+leaves to a driver and 8 registers to a leaf) and estimated the clock-pin slew from the Liberty
+(at most 130 ps at slow and 81 ps at typical on the estimates). Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1
+     - the routing rule put a ``sg13g2_buf_4`` between ``core_rst_n``'s test-mode bypass multiplexer and the reset tree (626 um on the global routes), an unplanned stage on every clear path
+     - low
+     - nets that reach a clear pin through buffers are left to their reset trees, and tie cells are left out too
+     - route stage of run route-21b (``core_rst_n`` not buffered); recovery and removal in sign-off timing
+   * - 2
+     - the rule read net lengths measured before ``repair_design``, so a net that repair split could still get a buffer ahead of the new repeater
+     - low
+     - the rule runs ahead of ``repair_design``, which then sizes what it built
+     - route stage of run route-21b
+   * - 3
+     - after a scan load that leaves the output FIFO head nonzero with ``ldpc_valid`` low, ``test_mode`` falling without a reset leaves ``ldpc_data`` nonzero while ``ldpc_valid`` is low, where the released design cleared it at the next edge
+     - low
+     - none to the design, since the claim starts from a reset: the specification and the integration notes require a reset after scan
+     - integration notes, Scan

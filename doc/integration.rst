@@ -269,6 +269,12 @@ and ``ring_rst_n`` high, and runs both clocks at 20 MHz from their own pins. The
 and passed on final-17. The constraints cover ``func`` and ``shift`` only, so capture has no
 timing mode of its own. In operation ``scan_out`` carries no meaning.
 
+After scan, both resets must be asserted before ``test_mode`` falls and the block is used again.
+Scan leaves arbitrary values in the registers, and the clock gates assume the state that a reset
+gives: the output FIFO head, for example, is cleared while the datapath is disabled only if
+``ldpc_valid`` is high, so a head loaded by scan with ``ldpc_valid`` low would stay on
+``ldpc_data`` until a reset.
+
 Timing models
 -------------
 

@@ -656,7 +656,8 @@ Every register group with an enable has its own clock gate (``sg13g2_slgcp_1`` b
 wrapper), and ``test_mode`` holds every gate open. A gate opens only in a cycle in which a register
 of its group may take a new value. While the datapath is disabled, the deinterleaver's pointer and
 step gates open only until their registers are back at zero, and the output FIFO head's only while
-``ldpc_valid`` is high, since the head is zero whenever ``ldpc_valid`` is low. Every flop is a scan
+``ldpc_valid`` is high, since the head is zero whenever ``ldpc_valid`` is low. These rules hold
+from a reset, so a reset must follow scan before the block is used again. Every flop is a scan
 flop. There are nine scan chains, eight in the core domain and one in the ring domain, so no chain
 mixes domains.
 

@@ -163,3 +163,44 @@ Largest first:
    the cycles, through two register stages and 2.5 mm of TopMetal1 each. Nothing is changed there.
 5. The 271 ``clk`` registers without a gate draw 1.89 mW with their group and leaf buffers. They
    are left as they are for this release, since gating them means new enables in six units.
+
+Trials at the tree stage
+------------------------
+
+Each trial reran the tree stage (``flow/cts.tcl``, 4 threads) on the scan database of release 1.1
+with one set of clock settings, and ``scripts/power_estimate.tcl`` then gave its power from the
+placement's wire estimates and the workload's activity. The same estimate on release 1.1's own
+tree stage gives 18.2 mW, against 18.31 mW signed off after routing, so the tree stage judges
+these changes well. Timing is the stage's own report at slow (setup) and fast (hold), after its
+repair.
+
+========  ==========================================  ======  =====  ======  ======  =======
+trial     settings                                    copies  mW     setup   hold    delayed
+                                                                     (ns)    (ns)    groups
+========  ==========================================  ======  =====  ======  ======  =======
+release   16 registers within 120 um, ``buf_8``       707     18.2   +0.495  +0.050  3
+1.1       leaves and tree
+cts-t1    leaves ``buf_4``                            707     17.3   +0.503  +0.053  5
+cts-t2    t1, groups of 64 within 160 um              455     15.3   +0.369  +0.051  65
+cts-t3    t2, builder's clusters of 8 within 100 um   455     15.3   +0.369  +0.051  65
+cts-t4    t2, ``buf_4`` inside the region trees       455     15.1   +0.485  +0.049  56
+cts-t5    t2, leaves ``buf_2``                        455     15.3   +0.479  +0.046  78
+cts-t6    t2, groups within 200 um                    364     14.9   +0.346  +0.051  78
+cts-t7    t4 and t6, fanout held to 8 (692e515)       366     14.5   +0.316  +0.045  132
+========  ==========================================  ======  =====  ======  ======  =======
+
+The builder ignored the clustering settings of cts-t3 for these sinks, so its database came out
+byte for byte that of cts-t2. In cts-t5, 233 of 913 ``buf_2`` leaves were over the slew target at
+slow and were made stronger, so ``buf_4`` stays. cts-t6 left two gate copies with 9 leaves, over
+the kit's fanout limit, because a group cut at a wide gap can need more leaves than its size
+suggests. The flow now cuts such a group again (``driver_groups`` in flow/clock_gates.tcl), which
+cts-t7 shows: no clock net has more than 8 loads. Larger groups spread the group drivers'
+arrivals, so more of them get a delay cell (132 in cts-t7, 0.41 mW together). That is left as it
+is, since the cells keep the skew where release 1.1 had it.
+
+The gates changed in the RTL cannot be judged with the workload's activity of release 1.1, since
+that activity has them open while disabled. With their duty set to what the new enables give on
+the same workload (the word rate of 0.088 for the step registers, a 64th of it for each branch
+pointer and the LDPC rate of 0.079 for the output FIFO head), the estimate falls from 18.2 to 15.7
+mW on release 1.1's tree and from 14.5 to 12.6 mW on cts-t7. Sign-off's power check on the final
+database, with a fresh simulation of the new netlist, gives the figure that counts.
