@@ -115,16 +115,8 @@ proc restore_trunk {} {
 }
 restore_trunk
 
-# Electrical repair on the global routes
-# Some nets run far longer than the placement suggested: the lanes' output
-# registers in the north band drive the write registers in channel C across
-# rows T and S2, and a few SRAM outputs and inputs reach cells beyond the
-# halo. Only the global routes show them (route-10 ended with 95 such pins),
-# so repair_design runs on their parasitics, with the case analysis lifted as
-# in the tree stage, and the nets that it changes are routed again. The
-# trunk's cells stay where they are, so its guides still fit its pins.
-set_global_route_rc $rc_scales {slow fast}
-estimate_parasitics -global_routing
+# The trunk's cells stay where they are through the changes below, so its
+# guides still fit its pins.
 set trunk_cells {}
 foreach bit $trunk {
   foreach net [list [lindex $bit 2] [[[lindex $bit 3] findITerm Q] getNet]] {
@@ -145,8 +137,8 @@ global_route -start_incremental
 # of it. A logic cell (no buffer, register, tie cell or macro) whose net the
 # global routes make longer than $weak_driver_reach keeps a short stub to a
 # buffer placed beside it, and the buffer drives the wire. This goes ahead of
-# repair_design, which then sizes what it built. Reset nets are left to their
-# trees from the placement stage.
+# repair_design, which then sizes what it built, in an incremental route of
+# its own. Reset nets are left to their trees from the placement stage.
 proc reaches_clears {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -184,7 +176,20 @@ while {[gets $lengths line] >= 0} {
 }
 close $lengths
 puts "long nets of logic cells buffered: $reach_buffers"
+detailed_placement
+global_route -end_incremental
+restore_trunk
 
+# Electrical repair on the global routes
+# Some nets run far longer than the placement suggested: the lanes' output
+# registers in the north band drive the write registers in channel C across
+# rows T and S2, and a few SRAM outputs and inputs reach cells beyond the
+# halo. Only the global routes show them (route-10 ended with 95 such pins),
+# so repair_design runs on their parasitics, with the case analysis lifted as
+# in the tree stage, and the nets that it changes are routed again.
+set_global_route_rc $rc_scales {slow fast}
+estimate_parasitics -global_routing
+global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -247,11 +252,15 @@ set route_options [list -output_drc build/route/drc.rpt -output_maze build/route
   -droute_end_iter $detailed_route_iterations -verbose 1]
 detailed_route {*}$route_options
 
-# Antennas that only the routed wires show get diodes and another route
+# Antennas that only the routed wires show get diodes and another route.
+# The trunk nets are open to this repair, since repair_antennas stops on a
+# dont_touch net (route-21 lost its detailed route to u_passthru.first_data[107]).
+foreach net $trunk_nets { $net setDoNotTouch 0 }
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas $antenna_diode -iterations 1
   detailed_route {*}$route_options
 }
+foreach net $trunk_nets { $net setDoNotTouch 1 }
 check_antennas -report_file build/route/antennas.rpt
 
 # Fill
