@@ -172,12 +172,12 @@ leaves to a driver and 8 registers to a leaf) and estimated the clock-pin slew f
      - the routing rule put a ``sg13g2_buf_4`` between ``core_rst_n``'s test-mode bypass multiplexer and the reset tree (626 um on the global routes), an unplanned stage on every clear path
      - low
      - nets that reach a clear pin through buffers are left to their reset trees, and tie cells are left out too
-     - route stage of run route-21b (``core_rst_n`` not buffered); recovery and removal in sign-off timing
+     - route stage of run route-21c (``core_rst_n`` not buffered); recovery and removal in sign-off timing
    * - 2
      - the rule read net lengths measured before ``repair_design``, so a net that repair split could still get a buffer ahead of the new repeater
      - low
      - the rule runs ahead of ``repair_design``, which then sizes what it built
-     - route stage of run route-21b
+     - route stage of run route-21c
    * - 3
      - after a scan load that leaves the output FIFO head nonzero with ``ldpc_valid`` low, ``test_mode`` falling without a reset leaves ``ldpc_data`` nonzero while ``ldpc_valid`` is low, where the released design cleared it at the next edge
      - low

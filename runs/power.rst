@@ -204,3 +204,64 @@ the same workload (the word rate of 0.088 for the step registers, a 64th of it f
 pointer and the LDPC rate of 0.079 for the output FIFO head), the estimate falls from 18.2 to 15.7
 mW on release 1.1's tree and from 14.5 to 12.6 mW on cts-t7. Sign-off's power check on the final
 database, with a fresh simulation of the new netlist, gives the figure that counts.
+
+After routing
+-------------
+
+Run route-21c is the routing stage of the new enables and tree (commit ``42e2a6c``), at 8
+threads. Sign-off's power check ran on its database with a scratch configuration that names that
+database in place of the final one (``--only power``, own ``--out``), so the activity comes from a
+fresh simulation of the new netlist on the bench workload and the parasitics from sign-off's own
+extraction::
+
+    PASS  power        4 of 4 items passed, 389 s
+    figures: power_mw=12.881
+
+The ECO rounds, the antenna stage and the final stage had not run on it, and they add hold cells
+and diodes, so the final figure will differ slightly. The new enables behave as assumed at the
+tree stage: the branch pointers' gates are open in 0.14% of the cycles, the step registers' in
+8.8% and the output FIFO head's in 9.4% (0.840, 0.927 and 0.932 before).
+
+================  ================  ==============
+part              release 1.1 (mW)  route-21c (mW)
+================  ================  ==============
+internal          11.940            7.800
+switching         6.358             5.065
+leakage           0.016             0.015
+clock network     8.791             4.693
+sequential        5.693             4.305
+combinational     3.157             3.210
+macros            0.673             0.673
+total             18.314            12.881
+================  ================  ==============
+
+===========================  =============  =============  ==========  ==========
+level                        release 1.1    route-21c      release    route-21c
+                             cells          cells          1.1 (mW)   (mW)
+===========================  =============  =============  ==========  ==========
+trunk                        5              5              0.065       0.072
+spine runs and region taps   20             20             0.253       0.255
+region trees (builder's)     267            129            4.090       1.685
+balancing delay cells        19             161            0.061       0.433
+SRAM branch                  27             27             0.369       0.382
+gate copies                  707            369            1.521       0.701
+group buffers                37             22             0.137       0.112
+leaf buffers                 995            939            2.240       0.998
+registers, whole             5,486          5,486          5.693       4.305
+registers, clock pins alone  5,486          5,486          4.470       3.023
+``ring_clk`` tree            19             19             0.054       0.055
+===========================  =============  =============  ==========  ==========
+
+By unit, the clock tree and gates fall from 8.79 to 4.69 mW and the deinterleaver from 1.26 to
+0.12 mW. The pass-through (3.42 mW) is now the largest unit after the clock. The ``clk`` registers
+are clocked in 13.1% of the cycles on average (19.3% before). The combinational part rises by
+0.05 mW with the 64 buffers of the long-net rule and the extra hold cells.
+
+The long-net rule buffered 64 nets of logic cells in route-21c, from 504 to 1,166 um on the global
+routes: 15 of ``sg13g2_inv_1``, 8 each of ``sg13g2_nor2_1`` and ``sg13g2_nor2_2``, 6 of
+``sg13g2_nand2_1``, 5 of ``sg13g2_a21oi_1``, 4 each of ``sg13g2_nand3_1`` and ``sg13g2_and2_1``,
+2 of ``sg13g2_a22oi_1`` and 12 others. Among them are the enables of 12 of the framer FIFO's
+16 word gates, which reach their gate copies across the south band, and ``core_rst_n`` is not
+among them. The reader's E6 AND-OR has no net left as long as the one of final-17: its longest
+net from a logic cell is now 478 um from one ``sg13g2_a22oi_1`` (``_19839_``), against 769 um
+(``_13361_``) on final-17, by ``report_wire_length`` on the routed database.

@@ -146,6 +146,25 @@ t113-s6    4a13edb     sign-off    +0.585     0         +0.057 fast  .         .
                                                         +0.122 typ                      0.1.3: PASS, as t113-f17
 views-s6   4a13edb     views       +0.179     0         +0.028 fast  .         .       make views views-check views-check-fault on the
                                                                                         clean build: PASS, no corner negative
+cts-t1     (trial)     clock tree  +0.503     0         +0.053 fast  .         .       tree stage on release 1.1's scan database,
+                                                                                        buf_4 leaves: 17.3 mW estimated (18.2 before)
+cts-t2     (trial)     clock tree  +0.369     0         +0.051 fast  .         .       t1 and groups of 64 within 160 um: 15.3 mW
+cts-t4     (trial)     clock tree  +0.485     0         +0.049 fast  .         .       t2 and buf_4 in the region trees: 15.1 mW
+cts-t5     (trial)     clock tree  +0.479     0         +0.046 fast  .         .       t2 and buf_2 leaves: 233 over the slew target
+cts-t6     (trial)     clock tree  +0.346     0         +0.051 fast  .         .       t2 within 200 um: 14.9 mW, two nets of fanout 9
+cts-t7     692e515     clock tree  +0.316     0         +0.045 fast  .         .       the new tree on release 1.1's RTL: 14.5 mW, 366
+                                                                                        gate copies, fanout at most 8
+synth-21   dbf83f3     synthesis   .          .         .            .         .       31,431 cells (5,486 flops), 0.54 mm2
+cts-21     692e515     clock tree  +0.366     0         +0.044 fast  .         .       new enables and tree: 369 gate copies, 939
+                                                        +0.190 slow                     leaves, 404 hold buffers, 59%
+route-21   692e515     detailed    .          .         .            0         0       stopped: post-route antenna repair met the
+                                                                                        dont_touch trunk net first_data[107]
+route-21b  b3fb00a     global      -0.153     -0.750    -0.055 fast  0         .       stopped: repair_design on the nets that the
+                                                                                        long-net rule had just changed (EST-0104)
+route-21c  42e2a6c     detailed    +0.004     0         -0.046 slow  0         0       64 long nets buffered, 1 antenna net left;
+                                                        -0.096 fast                     extracted
+pwr-21c    42e2a6c     sign-off    .          .         .            .         .       --only power on route-21c: 12.881 mW (18.314
+                                                                                        on release 1.1), clock network 4.693 mW
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,
@@ -154,6 +173,6 @@ Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree
 `clock gates and SRAM lead <clock_gates.rst>`_, `the odd-b netlist through routing <odd_b_layout.rst>`_,
 `flow timing against sign-off <extraction_gap.rst>`_,
 `slew, capacitance and the trunk <electrical.rst>`_,
-`cell Liberty release 0.1.4 <liberty_release.rst>`_.
+`cell Liberty release 0.1.4 <liberty_release.rst>`_, `power on the bench workload <power.rst>`_.
 The sign-off rows give signoff's own figures (each corner in a session of its own); the others
 are the flow's, with both corners in one session.
