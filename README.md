@@ -27,6 +27,14 @@ same final database (final-17), ended **SIGNOFF PASS** with 30 checks passed, an
 group passes on that database with the OpenROAD platform's release 0.1.3 too. signoff/pending
 lists nothing.
 
+**Release 1.2**, which must bring the power on the bench workload to at most 15.5 mW at typical
+(18.3 mW in release 1.1), is in progress and not signed off. Three clock-gate enables no longer
+open in every cycle while the datapath is disabled, and the clock groups below the tree are four
+times larger with smaller buffers (runs/power.rst). Sign-off's power check gives 12.88 mW on the
+routed database of these changes (run pwr-21c on route-21c, commit `42e2a6c`). The ECO rounds,
+the final stage, `make signoff` and the release run have not run on them yet, so the table below
+keeps release 1.1's signed-off figures apart from the rows that name a release 1.2 run.
+
 **Release 1.0** is commit `f531680`. It was closed and signed off with the OpenROAD platform's cell
 Liberty (release 0.1.3): one `make signoff` from an empty build folder (signoff-5) and the release
 run both ended **SIGNOFF PASS**. Timed with the kit's release 0.1.4, its final database fails
@@ -46,7 +54,7 @@ project's own scripts read 0.1.4. The README's figures come from commit `bfb2903
 |---|---|---|---|
 | throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | release-3; `scripts/netlist_throughput` on final-17 |
 | bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 16 cases) | release-3 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses | release-3 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses. Release 1.2's RTL: 27 of 30 (90%), 20 of 20, a third survivor in a new gate enable | release-3; `--only mutants` at `dbf83f3` |
 | coverage | 90% lines and branches | 100% lines, 99.18% branches | release-3 |
 | cells | about 30,000 (the lock allows 44,000) | 31,197 at synthesis (5,486 flops); 46,006 placed, with the tree, repair, hold and SRAM pin buffers | release-3 |
 | outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen; 59.2% placed | floorplan check on final-17, release-3 |
@@ -68,7 +76,7 @@ project's own scripts read 0.1.4. The README's figures come from commit `bfb2903
 | static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% on VDD (1.68 mV), 0.15% on VSS (1.76 mV), at typical with 0.1.4 | release-3 |
 | electromigration | the technology LEF's DC limits | at most 0.331 of a limit | `scripts/em_check` on release-2's IR run |
 | DRC, LVS | clean | DRC clean (0 violations, the release bars' 590 rules), LVS clean | release-3 |
-| power | (none given) | 18.3 mW at typical with 0.1.4 on the bench workload (8.8 mW of it in the clock network) | release-3 |
+| power | at most 15.5 mW at typical on the bench workload (release 1.2) | release 1.1: 18.3 mW with 0.1.4 (8.8 mW of it in the clock network). Release 1.2 so far: 12.9 mW (4.7 mW clock) on the routed database before the ECO rounds, not signed off | release-3; pwr-21c |
 | hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written with 0.1.4 and read back clean, parasitics included; the read-back times the views with 0.1.4 at +0.179 ns setup and +0.028 ns hold at worst | `make views views-check` on final-17 in the build of signoff-6 (views-s6) |
 
 ## Using the repository
@@ -254,6 +262,18 @@ failed (`8f1d4cf`), and a demapper output register within a few femtofarads of i
 when the second round rerouted its net, so each round now upsizes the driver of every pin within
 5% of its slew or capacitance limit (`4f4d20e`). runs/liberty_release.rst has the record.
 
+**Release 1.2 (in progress).** The power on the bench workload was read first (runs/power.rst):
+the datapath is disabled in 84% of the workload's cycles while the tables load, the clock above
+the group drivers ran in every cycle to 744 sinks, and three gates reloaded zeros in every
+disabled cycle. The deinterleaver's pointer and step gates now open while disabled only until
+their registers are zero, and the output FIFO head's only while `ldpc_valid` is high (`dbf83f3`).
+The clock groups now take up to 64 registers within 200 um through at most 8 `sg13g2_buf_4`
+leaves, and the region trees use `sg13g2_buf_4` inside (`692e515`). The route stage buffers every
+logic cell whose net runs over 500 um on the global routes (`b3fb00a`, `42e2a6c`). A reviewer
+proved the new enables equivalent to the old from reset and found three low-severity faults, now
+fixed or stated (doc/design_review.rst). The bench, coverage, latency and four-state checks pass
+on the new RTL, and synthesis gives 31,431 cells.
+
 The design is flat, so flat timing across a hierarchy does not arise. signoff/pending is empty.
 
 ## Known weaknesses
@@ -282,11 +302,21 @@ The design is flat, so flat timing across a hierarchy does not arise. signoff/pe
   into the writer's beat register. Hold on the FEQ inputs is timed with the budget's minimum
   input delay of 0 ns, so any clock skew at the chip that makes the FEQ's data arrive earlier
   than that comes out of this margin.
-- One gate of the reader's E6 select (an `sg13g2_a22oi_1`) drives about 760 um of wire across
-  channel C, with a slew of 2.43 ns against its pin's limit of 2.51 ns at slow on final-16, and
-  still within 5% of that limit on final-17 (the ECO log of eco2-17). It is within the Liberty
-  limit and sign-off counts its delay in the path's slack, but it has no stronger cell, so the ECO
-  round leaves it, and a repeater would be the better layout.
+- In release 1.1, one gate of the reader's E6 select (an `sg13g2_a22oi_1`) drives about 760 um of
+  wire across channel C, with a slew of 2.43 ns against its pin's limit of 2.51 ns at slow on
+  final-16, and still within 5% of that limit on final-17 (the ECO log of eco2-17). The route
+  stage of release 1.2 buffers such nets; on route-21c the longest E6 net from a logic cell is
+  478 um.
+- Release 1.2's RTL has a third surviving mutant: bit 1 of branch 45's pointer stuck at 0 in that
+  pointer's new gate enable, so a pointer of exactly 2 is not cleared while disabled. The
+  deinterleaver's output does not depend on where its pointers start, since every slot that a
+  branch reads before it has written it falls in the start-up fill that is discarded, so only the
+  `di_1` address pins show it, and the bench (locked) does not watch them. It is listed, not
+  answered with a test.
+- Release 1.2's larger clock groups spread the group drivers' arrivals, and 161 delay cells now
+  balance them (0.43 mW on route-21c, 0.06 mW in release 1.1).
+- The clock gates assume the state that a reset gives, so a reset must follow scan before the
+  block is used again (specification, Clocking and power).
 - Sign-off's rtl check proves 19,081 of 19,199 compare points; the other 118, lane products of the
   demapper, rest on 20,000 random cycles. DRC treats the SRAMs as black boxes and checks no
   density, the release run leaves out the kit's extra DRC rules on a design of this size, and
