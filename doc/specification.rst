@@ -665,10 +665,12 @@ The ``clk`` tree is built in the layout. A trunk of buffers takes the clock from
 middle of channel C, where the register side and the SRAM branch part. The macro rows cut the logic
 into five regions (south band, the spine beside rows D and S1, channel C, the spine beside rows S2
 and T, north band), and each region gets a tap fed by a run along the spine and a tree of its own,
-so that no tree wire crosses a macro row. Below these trees every register sits two stages deep: a
-group driver at the centre of at most 64 registers within 200 um, then a leaf buffer
-(``sg13g2_buf_4``) for at most 8 of them, with at most 8 leaves to a driver. Everything above the
-group drivers toggles in every cycle, so the groups are as large as the fanout limit of 8 allows.
+so that no tree wire crosses a macro row. Below these trees every register sits three stages deep:
+a group driver at the centre of at most 64 registers within 200 um, a drive buffer
+(``sg13g2_buf_8``) beside it, then a leaf buffer (``sg13g2_buf_4``) for at most 8 of them, with at
+most 8 leaves to a drive buffer. Everything above the group drivers toggles in every cycle, so the
+groups are as large as the fanout limit of 8 allows, and the drive buffer keeps the group driver's
+load small, since a clock gate cell is too weak to drive 8 leaves evenly.
 The group driver is a copy of the register's clock gate, or a plain buffer for a register without a
 gate. The copies of one gate share its enable and ``test_mode`` nets, so together they act as the
 single gate of the RTL, and a gate of a lane that spans several regions is copied into each of them.

@@ -18,17 +18,20 @@ set tie_separation 2.0
 
 # Clock tree
 # Every clk register hangs on a leaf buffer of at most $clock_leaf_size, under
-# a group driver of at most $clock_group_size registers: a copy of its clock
-# gate, or a group buffer in its place. Everything above the group drivers
-# toggles in every cycle, so the groups are as large as the fanout limit of 8
-# leaves allows, and a leaf is the smallest buffer that keeps 8 clock pins
-# under the slew target at slow.
+# a drive buffer, under a group driver of at most $clock_group_size registers:
+# a copy of its clock gate, or a group buffer in its place. Everything above
+# the group drivers toggles in every cycle, so the groups are as large as the
+# fanout limit of 8 leaves allows, and a leaf is the smallest buffer that keeps
+# 8 clock pins under the slew target at slow. The gate cell is too weak for 8
+# leaves across 200 um (0.13 to 0.37 ns from gate to registers in cts-t8), so
+# each group driver sees only its drive buffer.
 set clock_gate_master sg13g2_slgcp_1
 set clock_enable_buffer sg13g2_buf_2
 set clock_group_size 64
 set clock_group_buffer sg13g2_buf_1
 set clock_leaf_size 8
 set clock_leaf_buffer sg13g2_buf_4
+set clock_drive_buffer sg13g2_buf_8
 # A group or leaf is at most this wide and tall (um), and is cut at a gap
 # between registers wider than the second figure
 set clock_group_span 200
@@ -36,8 +39,9 @@ set clock_group_gap 40
 # IHP's Liberty limits every net to a fanout of 8, clock nets too
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_8
-# Inside the region trees, which toggle in every cycle
-set cts_tree_buffer sg13g2_buf_4
+# Inside the region trees; sg13g2_buf_4 saves about 0.4 mW but adds 0.35 ns
+# of insertion delay at slow, and with it derated skew (cts-t13 against cts-t14)
+set cts_tree_buffer sg13g2_buf_8
 # The builder's sinks are the group drivers, four to a leaf buffer, which
 # keeps the wires of its last level short
 set cts_cluster_size 4

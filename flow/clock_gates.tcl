@@ -148,7 +148,13 @@ foreach gate $gates {
     [$driver findITerm GCLK] connect $net
     place_at $driver [group_center $group]
     foreach iterm $group { $iterm disconnect }
-    hang_leaves $net $group
+    # The gate drives one buffer, which drives the leaves
+    set drive [odb::dbInst_create $block [[ord::get_db] findMaster $clock_drive_buffer] clkdrive_$gate_groups]
+    set drive_net [new_clock_net clknet_drive_$gate_groups]
+    [$drive findITerm A] connect $net
+    [$drive findITerm X] connect $drive_net
+    place_at $drive [group_center $group]
+    hang_leaves $drive_net $group
     incr copies
   }
   odb::dbNet_destroy $old_net
@@ -171,6 +177,11 @@ foreach group [driver_groups $free $clock_group_size] {
   [$driver findITerm X] connect $net
   place_at $driver [group_center $group]
   foreach iterm $group { $iterm disconnect }
-  hang_leaves $net $group
+  set drive [odb::dbInst_create $block [[ord::get_db] findMaster $clock_drive_buffer] clkdrive_group_$buffer_groups]
+  set drive_net [new_clock_net clknet_drive_group_$buffer_groups]
+  [$drive findITerm A] connect $net
+  [$drive findITerm X] connect $drive_net
+  place_at $drive [group_center $group]
+  hang_leaves $drive_net $group
 }
 puts [format "registers without a gate: %d in %d groups; leaf buffers: %d" [llength $free] $buffer_groups $clock_leaves]

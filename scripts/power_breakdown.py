@@ -45,6 +45,8 @@ def level_of(row):
         return 'leaf buffers'
     if name.startswith('clkgroup_'):
         return 'group buffers'
+    if name.startswith('clkdrive_'):
+        return 'drive buffers'
     if 'dlygate' in master or re.match(r'clock_(tap_|group_)?delay\d+$', name):
         return 'balancing delay cells'
     if name.startswith('clock_trunk'):
