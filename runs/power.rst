@@ -195,8 +195,9 @@ slow and were made stronger, so ``buf_4`` stays. cts-t6 left two gate copies wit
 the kit's fanout limit, because a group cut at a wide gap can need more leaves than its size
 suggests. The flow now cuts such a group again (``driver_groups`` in flow/clock_gates.tcl), which
 cts-t7 shows: no clock net has more than 8 loads. Larger groups spread the group drivers'
-arrivals, so more of them get a delay cell (132 in cts-t7, 0.41 mW together). That is left as it
-is, since the cells keep the skew where release 1.1 had it.
+arrivals, so more of them get a delay cell (132 in cts-t7, 0.41 mW together). At this stage that
+looked harmless; final-21 showed that the delay cells do not hold the skew (section Final
+database).
 
 The gates changed in the RTL cannot be judged with the workload's activity of release 1.1, since
 that activity has them open while disabled. With their duty set to what the new enables give on
@@ -265,3 +266,63 @@ routes: 15 of ``sg13g2_inv_1``, 8 each of ``sg13g2_nor2_1`` and ``sg13g2_nor2_2`
 among them. The reader's E6 AND-OR has no net left as long as the one of final-17: its longest
 net from a logic cell is now 478 um from one ``sg13g2_a22oi_1`` (``_19839_``), against 769 um
 (``_13361_``) on final-17, by ``report_wire_length`` on the routed database.
+
+Final database
+--------------
+
+final-21 is the same build carried through both ECO rounds, the antenna stage and the final stage
+(commit ``42e2a6c``, 8 threads). Sign-off ran on it with every check but coverage, mutants,
+gatesim, rtl, routing, DRC and LVS (so-21, ``--only``, own ``--out``)::
+
+    FAIL  electrical   17 of 19 items passed
+          fail slew/func/slow_1p08V_125C: 1 pins over; worst u_sb_o1.u_macro/A_ADDR[1] 0.5963 ns (at most 0.5952)
+    FAIL  slack        38 of 39 items passed
+          fail setup/func/slow_1p08V_125C: -0.099903 ns (at least 0), u_writer.u_demapper.u_lane1.block_position[3].block_axis[0].own_by_edge_reg/Q to u_writer.u_demapper.u_lane1.hold[2].held[9]_reg/D; 2 of 12074 endpoints miss, by 0.132 ns in all
+    PASS  power        4 of 4 items passed
+    PASS  goals        3 of 3 items passed
+    figures: ... power_mw=12.878 ... setup_slack_ns=-0.099903 hold_slack_ns=0.012284
+    SIGNOFF FAIL basslet_deint (not signed off): 20 passed; failed: slack, electrical; not run: coverage, mutants, gatesim, rtl, frozen, routing, drc, lvs, rebuilt, levels, faults, record
+
+The power goal holds on the final database: 12.878 mW (internal 7.801, switching 5.062, leakage
+0.015; clock network 4.690, sequential 4.305, combinational 3.210, macros 0.673), 29.7% below
+release 1.1. The IR drop is 0.146% (1.75 mV). Hold is +0.034 ns at slow, +0.036 ns at typical and
++0.012 ns at fast, port skew 0.311 ns and the clock-pin slew at typical at most 98.4 ps. The SRAM
+clock lead is 0.981 to 1.110 ns at slow (``scripts/check_layout``). With release 0.1.3 of the cell
+Liberty every timing item passes (t113-21: setup +0.241 ns, hold +0.032 ns).
+
+Setup at slow misses by 0.100 ns on two endpoints in lane 1 of the demapper. The path is logic
+inside one lane, and it fails on clock skew: its launch register's clock arrives at 3.967 ns and
+its capture register's at 3.349 ns. The register arrivals spread over 0.724 ns at slow
+(``scripts/clock_skew`` on eco-21, 0.434 ns on final-17), and the gate cell is the cause. A gate
+copy now drives up to 8 leaves across up to 200 um, and ``sg13g2_slgcp_1`` is too weak for that
+load, so its groups reach their registers 0.13 to 0.37 ns after its clock pin, depending on how
+many leaves it has. Balancing delays only the early groups (142 delay cells), so the late ones set
+the skew. The ECO rounds cannot repair a miss made of skew. The slew miss, 1.1 ps on one SRAM
+address pin, is new in this layout.
+
+The tree stage, rerun on the scan database of the new RTL with the workload's new activity, shows
+what removes the skew (trials cts-t8 to cts-t14, arrivals and power on placement estimates):
+
+========  ========================================  ======  =====  ======  ==========  ======  =======
+trial     settings                                  copies  mW     spread  gate to     setup   delayed
+                                                                   (ns)    registers   (ns)    groups
+                                                                           (ns)
+========  ========================================  ======  =====  ======  ==========  ======  =======
+cts-t8    as final-21 (``42e2a6c``)                 369     12.8   0.558   0.13-0.37   +0.366  142
+cts-t9    groups of 32 within 160 um                464     13.0   0.547   0.13-0.31   +0.382  50
+cts-t10   groups of 32 within 120 um                641     15.2   0.472   0.13-0.30   +0.407  7
+cts-t11   ``buf_8`` inside the region trees         369     13.2   0.534   0.13-0.37   +0.457  79
+cts-t12   group tolerance 0.05 ns                   369     12.8   0.554   0.13-0.37   +0.372  166
+cts-t13   a ``buf_8`` drive buffer after each       369     12.9   0.216   0.24-0.37   +0.324  0
+          group driver
+cts-t14   t13 and ``buf_8`` in the region trees     369     13.3   0.228   0.24-0.37   +0.449  4
+========  ========================================  ======  =====  ======  ==========  ======  =======
+
+Smaller groups cost power through more gate copies and leave the spread. A drive buffer after
+each group driver gives the gate cell one light load, so every group reaches its registers within
+0.24 to 0.37 ns, the spread falls to 0.22 ns (below release 1.1's 0.375 ns at the same stage) and
+no group needs a delay cell. ``buf_8`` inside the region trees costs 0.4 mW and takes 0.35 ns off
+the insertion delay, which the 5% derates act on. Commit ``65e680c`` takes cts-t14. Its tree
+stage, rerun in a build of its own at 8 threads (cts-22), gives the same figures: setup +0.449 ns
+and hold +0.051 ns at fast, 298 hold buffers (404 in cts-21). It has not been routed through the
+ECO rounds yet.

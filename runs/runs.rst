@@ -165,6 +165,23 @@ route-21c  42e2a6c     detailed    +0.004     0         -0.046 slow  0         0
                                                         -0.096 fast                     extracted
 pwr-21c    42e2a6c     sign-off    .          .         .            .         .       --only power on route-21c: 12.881 mW (18.314
                                                                                         on release 1.1), clock network 4.693 mW
+eco-21     42e2a6c     ECO         -0.090     -0.113    -0.005 fast  .         0       first round on route-21c; register arrivals
+                                                        +0.046 slow                     spread 0.724 ns at slow
+final-21   42e2a6c     final       -0.100     -0.132    +0.013 fast  .         0       after eco2-21 and the antenna stage; 45,926
+                                                        +0.034 slow                     placed cells, 58.8%
+so-21      42e2a6c     sign-off    -0.100     -0.132    +0.012 fast  .         .       --only (no coverage, mutants, gatesim, rtl,
+                                                        +0.036 typ                      routing, DRC, LVS) on final-21: FAIL on slack
+                                                                                        and electrical (1 SRAM pin 1.1 ps over); power
+                                                                                        12.878 mW, goal met; IR 0.146%
+t113-21    42e2a6c     sign-off    +0.241     0         +0.032 fast  .         .       --only timing on final-21 with 0.1.3: PASS
+cts-t8     42e2a6c     clock tree  +0.366     0         +0.044 fast  .         .       trials on the new RTL's scan database with the
+                                                                                        new activity: t8 as final-21, 12.8 mW, spread
+                                                                                        0.558 ns
+cts-t13    (trial)     clock tree  +0.324     0         +0.051 fast  .         .       drive buffer after each group driver: spread
+                                                                                        0.216 ns, 12.9 mW, no group delay cell
+cts-t14    65e680c     clock tree  +0.449     0         +0.051 fast  .         .       t13 and buf_8 in the region trees: spread
+                                                                                        0.228 ns, 13.3 mW
+cts-22     65e680c     clock tree  +0.449     0         +0.051 fast  .         .       t14 in a build of its own: 298 hold buffers
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,

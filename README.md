@@ -30,10 +30,13 @@ lists nothing.
 **Release 1.2**, which must bring the power on the bench workload to at most 15.5 mW at typical
 (18.3 mW in release 1.1), is in progress and not signed off. Three clock-gate enables no longer
 open in every cycle while the datapath is disabled, and the clock groups below the tree are four
-times larger with smaller buffers (runs/power.rst). Sign-off's power check gives 12.88 mW on the
-routed database of these changes (run pwr-21c on route-21c, commit `42e2a6c`). The ECO rounds,
-the final stage, `make signoff` and the release run have not run on them yet, so the table below
-keeps release 1.1's signed-off figures apart from the rows that name a release 1.2 run.
+times larger with smaller buffers (runs/power.rst). On the final database of these changes
+(final-21, commit `42e2a6c`) sign-off's power check gives 12.878 mW and the power goal passes,
+but setup at slow misses by 0.100 ns on two endpoints, from clock skew that the larger groups
+brought, and one SRAM pin is 1.1 ps over its slew limit (so-21). Both stand in signoff/pending.
+Commit `65e680c` removes the skew at the tree stage (0.228 ns of spread against 0.724 ns); it has
+not been routed through the ECO rounds or signed off. The table below keeps release 1.1's
+signed-off figures apart from the rows that name a release 1.2 run.
 
 **Release 1.0** is commit `f531680`. It was closed and signed off with the OpenROAD platform's cell
 Liberty (release 0.1.3): one `make signoff` from an empty build folder (signoff-5) and the release
@@ -76,7 +79,7 @@ project's own scripts read 0.1.4. The README's figures come from commit `bfb2903
 | static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% on VDD (1.68 mV), 0.15% on VSS (1.76 mV), at typical with 0.1.4 | release-3 |
 | electromigration | the technology LEF's DC limits | at most 0.331 of a limit | `scripts/em_check` on release-2's IR run |
 | DRC, LVS | clean | DRC clean (0 violations, the release bars' 590 rules), LVS clean | release-3 |
-| power | at most 15.5 mW at typical on the bench workload (release 1.2) | release 1.1: 18.3 mW with 0.1.4 (8.8 mW of it in the clock network). Release 1.2 so far: 12.9 mW (4.7 mW clock) on the routed database before the ECO rounds, not signed off | release-3; pwr-21c |
+| power | at most 15.5 mW at typical on the bench workload (release 1.2) | release 1.1: 18.3 mW with 0.1.4 (8.8 mW of it in the clock network). Release 1.2 so far: 12.878 mW (4.69 mW clock, 4.30 mW sequential) on final-21, goal met; that database misses setup by 0.100 ns, so it is not signed off | release-3; so-21 |
 | hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written with 0.1.4 and read back clean, parasitics included; the read-back times the views with 0.1.4 at +0.179 ns setup and +0.028 ns hold at worst | `make views views-check` on final-17 in the build of signoff-6 (views-s6) |
 
 ## Using the repository
@@ -274,7 +277,16 @@ proved the new enables equivalent to the old from reset and found three low-seve
 fixed or stated (doc/design_review.rst). The bench, coverage, latency and four-state checks pass
 on the new RTL, and synthesis gives 31,431 cells.
 
-The design is flat, so flat timing across a hierarchy does not arise. signoff/pending is empty.
+final-21 carried these changes through both ECO rounds. Its power is 12.878 mW, IR drop 0.146%,
+hold +0.012 ns at fast, port skew 0.311 ns and clock-pin slew 98 ps at typical, but setup at slow
+misses by 0.100 ns in demapper lane 1: the gate cell drove up to 8 leaves across 200 um, so its
+groups reached their registers 0.13 to 0.37 ns after its clock pin and the register arrivals
+spread over 0.724 ns. Commit `65e680c` puts a drive buffer after each group driver and `buf_8`
+back inside the region trees, which brings the spread to 0.228 ns at the tree stage for an
+estimated 0.4 mW more.
+
+The design is flat, so flat timing across a hierarchy does not arise. signoff/pending lists the
+setup miss and the slew miss of final-21 with their causes.
 
 ## Known weaknesses
 
