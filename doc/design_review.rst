@@ -183,3 +183,34 @@ leaves to a driver and 8 registers to a leaf) and estimated the clock-pin slew f
      - low
      - none to the design, since the claim starts from a reset: the specification and the integration notes require a reset after scan
      - integration notes, Scan
+
+Review of the drive buffers
+---------------------------
+
+final-21 showed that a clock gate cell driving up to 8 leaves spreads its group's arrivals, and
+commit ``65e680c`` put a ``sg13g2_buf_8`` drive buffer between every group driver and its leaves,
+with ``sg13g2_buf_8`` back inside the region trees. A second reviewer, new to the change, read it
+against the specification, ran the timer on the tree stage of cts-22 (every group driver has one
+load, every drive buffer 1 to 8 leaves, worst clock slew at slow 0.148 ns on estimates) and checked
+that the balancing, the builder's skip list, the lead loop and the scripts that find clock cells
+still work with the extra stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1
+     - a group centred inside the north trunk register row puts its gate copy and its drive buffer on one spot below the row, and legalizing them pushed ``clkdrive_192`` into the row, where the tree stage keeps no clock cell (four clock cells in those rows in cts-22, six in release 1.1's tree stage)
+     - medium
+     - the drive buffer is placed beside its group driver in the same row
+     - tree-stage trial cts-t15 (clock cells in the trunk rows counted)
+   * - 2
+     - the tree-stage result is not a routed result: route-22's global routes read -0.014 ns of setup at slow in demapper lane 0, from the 5% derates on about 3 ns of latency
+     - low
+     - none in the scripts; the change is judged on the routed and ECO result before it is called a fix
+     - route-22 and its ECO rounds

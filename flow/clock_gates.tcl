@@ -69,6 +69,17 @@ proc place_at {inst center} {
                     [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
 }
 
+# Beside a cell that place_at has put, in the same row, so that legalizing
+# the two never pushes one of them into a trunk register row
+proc place_beside {inst neighbour} {
+  set core [[ord::get_db_block] getCoreArea]
+  lassign [$neighbour getLocation] x y
+  set x [expr {$x + [[$neighbour getMaster] getWidth]}]
+  if {$x + [[$inst getMaster] getWidth] > [$core xMax]} { set x [expr {[lindex [$neighbour getLocation] 0] - [[$inst getMaster] getWidth]}] }
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+}
+
 proc new_clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -153,7 +164,7 @@ foreach gate $gates {
     set drive_net [new_clock_net clknet_drive_$gate_groups]
     [$drive findITerm A] connect $net
     [$drive findITerm X] connect $drive_net
-    place_at $drive [group_center $group]
+    place_beside $drive $driver
     hang_leaves $drive_net $group
     incr copies
   }
@@ -181,7 +192,7 @@ foreach group [driver_groups $free $clock_group_size] {
   set drive_net [new_clock_net clknet_drive_group_$buffer_groups]
   [$drive findITerm A] connect $net
   [$drive findITerm X] connect $drive_net
-  place_at $drive [group_center $group]
+  place_beside $drive $driver
   hang_leaves $drive_net $group
 }
 puts [format "registers without a gate: %d in %d groups; leaf buffers: %d" [llength $free] $buffer_groups $clock_leaves]

@@ -182,6 +182,9 @@ cts-t13    (trial)     clock tree  +0.324     0         +0.051 fast  .         .
 cts-t14    65e680c     clock tree  +0.449     0         +0.051 fast  .         .       t13 and buf_8 in the region trees: spread
                                                                                         0.228 ns, 13.3 mW
 cts-22     65e680c     clock tree  +0.449     0         +0.051 fast  .         .       t14 in a build of its own: 298 hold buffers
+cts-t15    (trial)     clock tree  +0.469     0         +0.051 fast  .         .       drive buffer beside its group driver: spread
+                                                                                        0.218 ns, 13.3 mW, 3 leaves in trunk rows (6
+                                                                                        clock cells in release 1.1's tree stage)
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,
