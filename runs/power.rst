@@ -324,5 +324,12 @@ each group driver gives the gate cell one light load, so every group reaches its
 no group needs a delay cell. ``buf_8`` inside the region trees costs 0.4 mW and takes 0.35 ns off
 the insertion delay, which the 5% derates act on. Commit ``65e680c`` takes cts-t14. Its tree
 stage, rerun in a build of its own at 8 threads (cts-22), gives the same figures: setup +0.449 ns
-and hold +0.051 ns at fast, 298 hold buffers (404 in cts-21). It has not been routed through the
-ECO rounds yet.
+and hold +0.051 ns at fast, 298 hold buffers (404 in cts-21). A review of that change found
+the drive buffer of one group pushed into the north trunk register row, where the tree stage keeps
+no clock cell, so the drive buffer now goes beside its group driver in the same row (commit
+``1cddbf0``). Its tree stage (cts-t15) gives a spread of 0.218 ns, setup +0.469 ns, hold +0.051 ns
+at fast and 13.3 mW estimated, with three leaf buffers in the trunk rows (six clock cells in
+release 1.1's tree stage). Route-22 routes cts-22 (commit ``65e680c``); its global routes read
+-0.014 ns of setup at slow in demapper lane 0 and +0.049 ns of hold at fast, against -0.153 and
+-0.055 ns for route-21c. Neither has been carried through the ECO rounds, so the setup miss of
+final-21 stays in signoff/pending until a routed database of the new tree is signed off.
