@@ -152,6 +152,11 @@ simulate copies of both under build/own, and tests/own/bench_port_rules.sv check
 the assertions. On route-10's netlist the latency run took 6 to 9 minutes and the workload run 15
 to 17, depending on the load of the machine.
 
+Three scripts read power rather than check it: `scripts/power_estimate.tcl` repeats sign-off's
+power calculation on any stage's database with the workload's activity, `scripts/clock_levels.tcl`
+lists every cell of the clock networks, and `scripts/power_breakdown.py` sums the power by unit,
+tree level and clock gate (runs/power.rst).
+
 The SDC does not limit clock slew, so there is no own clock-slew check; sign-off's `clocks`
 check holds every clock pin to 150 ps at typical, and the tree stage builds to 0.15 ns at slow.
 
