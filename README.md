@@ -330,8 +330,10 @@ setup miss and the slew miss of final-21 with their causes.
   branch reads before it has written it falls in the start-up fill that is discarded, so only the
   `di_1` address pins show it, and the bench (locked) does not watch them. It is listed, not
   answered with a test.
-- Release 1.2's larger clock groups spread the group drivers' arrivals, and 161 delay cells now
-  balance them (0.43 mW on route-21c, 0.06 mW in release 1.1).
+- In final-21 the larger clock groups spread the register arrivals over 0.724 ns at slow, with
+  161 delay cells balancing the early groups (0.43 mW). That skew is the setup miss in
+  signoff/pending. The drive buffers of `1cddbf0` bring the spread to 0.218 ns with 3 delay cells
+  at the tree stage, but no routed database of them has been through the ECO rounds.
 - The clock gates assume the state that a reset gives, so a reset must follow scan before the
   block is used again (specification, Clocking and power).
 - Sign-off's rtl check proves 19,081 of 19,199 compare points; the other 118, lane products of the
