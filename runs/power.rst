@@ -331,5 +331,8 @@ no clock cell, so the drive buffer now goes beside its group driver in the same 
 at fast and 13.3 mW estimated, with three leaf buffers in the trunk rows (six clock cells in
 release 1.1's tree stage). Route-22 routes cts-22 (commit ``65e680c``); its global routes read
 -0.014 ns of setup at slow in demapper lane 0 and +0.049 ns of hold at fast, against -0.153 and
--0.055 ns for route-21c. Neither has been carried through the ECO rounds, so the setup miss of
-final-21 stays in signoff/pending until a routed database of the new tree is signed off.
+-0.055 ns for route-21c. After detailed routing and extraction route-22
+reads +0.243 ns of setup at slow and +0.122 and +0.001 ns of hold at slow and fast, with no
+router violation and no antenna violation left (route-21c: +0.004, -0.046 and -0.096 ns). It has
+not been carried through the ECO rounds, so the setup miss of final-21 stays in signoff/pending
+until a routed database of the new tree is signed off.

@@ -185,6 +185,8 @@ cts-22     65e680c     clock tree  +0.449     0         +0.051 fast  .         .
 cts-t15    (trial)     clock tree  +0.469     0         +0.051 fast  .         .       drive buffer beside its group driver: spread
                                                                                         0.218 ns, 13.3 mW, 3 leaves in trunk rows (6
                                                                                         clock cells in release 1.1's tree stage)
+route-22   65e680c     detailed    +0.243     0         +0.122 slow  0         0       drive buffers: extracted, no antenna left,
+                                                        +0.001 fast                     trunk 129 of 129; not through the ECO rounds
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,

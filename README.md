@@ -34,8 +34,9 @@ times larger with smaller buffers (runs/power.rst). On the final database of the
 (final-21, commit `42e2a6c`) sign-off's power check gives 12.878 mW and the power goal passes,
 but setup at slow misses by 0.100 ns on two endpoints, from clock skew that the larger groups
 brought, and one SRAM pin is 1.1 ps over its slew limit (so-21). Both stand in signoff/pending.
-Commit `65e680c` removes the skew at the tree stage (0.228 ns of spread against 0.724 ns); it has
-not been routed through the ECO rounds or signed off. The table below keeps release 1.1's
+Commit `65e680c` removes the skew at the tree stage (0.228 ns of spread against 0.724 ns), and its
+routed database reads +0.243 ns of setup at slow before the ECO rounds (route-22); it has not
+been through the ECO rounds or signed off. The table below keeps release 1.1's
 signed-off figures apart from the rows that name a release 1.2 run.
 
 **Release 1.0** is commit `f531680`. It was closed and signed off with the OpenROAD platform's cell
