@@ -17,7 +17,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 # Stamps are kept, so that a stage reruns only when an input changes
 .SECONDARY:
-.PHONY: all setup synth floorplan pdn place grt scan cts route eco eco2 antenna final views views-check views-check-fault netlist-checks-fault picture check_floorplan check_floorplan_fault early ci-flow test signoff own-checks timing-sim cases clean FORCE
+.PHONY: all setup synth floorplan pdn place grt scan cts route eco eco2 antenna final views views-check views-check-fault netlist-checks-fault picture final-picture check_floorplan check_floorplan_fault early ci-flow test signoff own-checks timing-sim cases clean FORCE
 
 all: grt picture
 
@@ -181,6 +181,11 @@ build/final/$(DESIGN).odb: build/stamps/final
 	@mkdir -p $(@D)
 	FINAL_FROM=antenna $(OPENROAD_RUN) -log build/final/final.log flow/final.tcl > /dev/null
 final: build/final/$(DESIGN).odb
+
+# Layout picture of the routed block, cells coloured by unit (runs/final.png)
+build/final/$(DESIGN).png: build/final/$(DESIGN).odb build/place/lanes.rpt flow/picture.py
+	$(KLAYOUT) -zz -rd layout_file=build/final/$(DESIGN).def -rd units_file=build/place/units.txt -rd image_file=$@ -rd image_width=600 -r flow/picture.py
+final-picture: build/final/$(DESIGN).png
 
 # Hand-off views from the final database, under build/views
 VIEW_CORNERS := slow fast typ

@@ -15,8 +15,9 @@ Outline and pins
 The die is 1,951.20 by 2,536.38 um and the core is inset by 9.60 um at the west and east and by
 7.56 um at the south and north, so it is 1,932.00 by 2,521.26 um. The outline was fixed at RTL
 freeze and is set in flow/settings.tcl. The pins are placed by flow/floorplan.tcl, and the
-positions below were read from the floorplan database of the present build. That database is the
-same file in the builds of releases 1.0 and 1.1, and no later stage moves a pin. Positions are pin
+positions below were read from the floorplan database of the present build. No later stage moves
+a pin, and the pins of release 1.2's abstract (final-23) are those of release 1.1's (final-17),
+shape for shape. Positions are pin
 centres along the edge.
 
 .. list-table::
@@ -198,7 +199,7 @@ Layers
 ------
 
 The block uses Metal1 to TopMetal1. TopMetal2 belongs to the chip. The block has no shape on it
-(``scripts/check_layout`` counts 0 shapes and texts on layer 134 on final-17), and the chip may
+(``scripts/check_layout`` counts 0 shapes and texts on layer 134 on final-23), and the chip may
 route over the whole block on TopMetal2. The chip's own TopMetal2 lines keep the kit's spacing
 rules among themselves, among them 5 um between lines where one is wider than 5 um and they run
 side by side for over 50 um (TM2.bR), in power straps too.
@@ -228,16 +229,16 @@ from the TopMetal2 crossings to the cells and SRAM pins, and the chip's grid abo
 (bumps, package and TopMetal2) may take the rest.
 
 ======  ===========================  ======================  ===============================
-rail    block drop (run release-3)   limit                   left for the chip
+rail    block drop (run signoff-8)   limit                   left for the chip
 ======  ===========================  ======================  ===============================
-VDD     1.68 mV, 0.14%               36 mV, 3%               34.3 mV, 2.86%
-VSS     1.76 mV, 0.15%               36 mV, 3%               34.2 mV, 2.85%
+VDD     1.64 mV, 0.137%              36 mV, 3%               34.4 mV, 2.86%
+VSS     1.76 mV, 0.146%              36 mV, 3%               34.2 mV, 2.85%
 ======  ===========================  ======================  ===============================
 
 The block's figures are sign-off's static analysis at the typical corner in ``func``, at the power
-of the bench workload (18.3 mW with the kit's cell Liberty release 0.1.4), with the feed points
-above. The block's grid is within the kit's DC electromigration limits at that power, at most 0.331
-of the Metal1 limit (``scripts/em_check`` on the IR-drop run of release-2, on final-17). The
+of the bench workload (13.4 mW with the kit's cell Liberty release 0.1.4), with the feed points
+above. The block's grid is within the kit's DC electromigration limits at that power, at most 0.382
+of the Metal1 limit (``scripts/em_check`` on the IR-drop run of signoff-8, on final-23). The
 TopVia2 arrays and the chip's straps are sized by the chip.
 
 Scan
@@ -247,7 +248,7 @@ Every flop is a scan flop, and there are nine chains, eight in the core domain a
 domain. No chain mixes domains, so the chains need no lockup latch.
 
 ======  ============  =====================  ==============  ===============
-chain   clock         flops (final-17)       input           output
+chain   clock         flops (final-23)       input           output
 ======  ============  =====================  ==============  ===============
 0 to 7  ``clk``       673, chains 2, 6 672   ``scan_in[n]``  ``scan_out[n]``
 8       ``ring_clk``  104                    ``scan_in[8]``  ``scan_out[8]``
@@ -266,7 +267,7 @@ their synchronizers. To shift, the chip sets ``scan_en`` and ``test_mode`` high,
 and ``ring_rst_n`` high, and runs both clocks at 20 MHz from their own pins. The chains shift from
 ``scan_in[n]`` to ``scan_out[n]`` on the rising edge of their clock: chains 0 to 7 on ``clk``, chain
 8 on ``ring_clk``. ``scripts/scan_shift`` shifts a pattern through every chain of the final netlist
-and passed on final-17. The constraints cover ``func`` and ``shift`` only, so capture has no
+and passed on final-23. The constraints cover ``func`` and ``shift`` only, so capture has no
 timing mode of its own. In operation ``scan_out`` carries no meaning.
 
 After scan, both resets must be asserted before ``test_mode`` falls and the block is used again.
@@ -291,8 +292,8 @@ kit has) with wire capacitance 12% under nominal. Wire resistance is nominal at 
 sign-off's extraction. The chip is timed with the model of the corner that it
 analyses. Setup, hold and clock-to-output arcs count from the edge at the block's own ``clk`` and
 ``ring_clk`` pins and include the clock trees inside, whose insertion delay the minimum and
-maximum clock tree path arcs give (``clk`` 1.83 to 3.22 ns at slow, 0.75 to 1.31 ns at fast), so
-the chip's tree can be balanced against the block's registers. The models carry no derate or
+maximum clock tree path arcs give (``clk`` 1.89 to 3.14 ns at slow and 0.77 to 1.28 ns at fast
+on final-23), so the chip's tree can be balanced against the block's registers. The models carry no derate or
 clock uncertainty, which the chip's SDC adds, and their setup and hold values are single numbers
 taken with an ideal transition at the pin. The ``clk`` pin presents 10.1 fF in the slow model.
 The models hold ``test_mode`` and ``scan_en`` at 0, as in operation, so these two pins have no arcs

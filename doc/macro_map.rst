@@ -19,8 +19,9 @@ Placement
 
 The positions are those of the floorplan report of the present build (build/floorplan/floorplan.rpt,
 written by flow/floorplan.tcl), which prints the lower-left corner of each placed macro. The final
-layouts of releases 1.0 and 1.1 (signoff-5, final-17) have the same positions. Orientations are
-given as OpenDB names them, with the DEF name in parentheses. Rows are listed from north to south.
+layouts of releases 1.0, 1.1 and 1.2 (signoff-5, final-17, final-23) have the same positions.
+Orientations are given as OpenDB names them, with the DEF name in parentheses. Rows are listed
+from north to south.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +97,7 @@ The wrapper drives the control pins of every macro the same way. A_MEN is the ac
 the write, and A_REN is set for every access that is not a write, so a write-through never happens
 and A_DOUT holds its value between reads. A_CLK is ``clk`` on the SRAM clock branch that the clock
 tree stage builds (flow/cts.tcl), planned to lead the registers by 0.9 to 1.2 ns at the slow
-corner (0.998 to 1.097 ns on final-17, the final layout of release 1.1, measured by
+corner (0.951 to 1.079 ns on final-23, the final layout of release 1.2, measured by
 scripts/check_layout).
 
 .. list-table::

@@ -237,8 +237,8 @@ total             18.314            12.881
 ================  ================  ==============
 
 ===========================  =============  =============  ==========  ==========
-level                        release 1.1    route-21c      release    route-21c
-                             cells          cells          1.1 (mW)   (mW)
+level                        release 1.1    route-21c      release     route-21c
+                             cells          cells          1.1 (mW)    (mW)
 ===========================  =============  =============  ==========  ==========
 trunk                        5              5              0.065       0.072
 spine runs and region taps   20             20             0.253       0.255
@@ -362,8 +362,8 @@ By level, from sign-off's instance table of signoff-7 and ``scripts/clock_levels
 (``scripts/power_breakdown.py``; the registers' clock pins alone were not read again):
 
 ===========================  =============  =============  ==========  ==========
-level                        release 1.1    final-22       release    final-22
-                             cells          cells          1.1 (mW)   (mW)
+level                        release 1.1    final-22       release     final-22
+                             cells          cells          1.1 (mW)    (mW)
 ===========================  =============  =============  ==========  ==========
 trunk                        5              5              0.065       0.070
 spine runs and region taps   20             20             0.253       0.258
@@ -382,3 +382,8 @@ The region trees draw 2.24 mW with ``buf_8`` inside, against 1.69 mW with ``buf_
 and the 391 drive buffers 0.48 mW. The balancing delay cells are back to 19, as in release 1.1
 (161 on route-21c). The ``clk`` registers are clocked in 13.1% of
 the cycles on average, as on final-21, and the macros draw the same 0.673 mW.
+
+The release build, signoff-8, rebuilt final-23 from an empty build folder, and its sign-off run read
+the power on final-23 itself: 13.385 mW, with every part and every level above equal to final-22's
+to the third decimal (``scripts/power_breakdown.py`` on signoff-8's instance table). The four
+diodes that final-22 has in addition draw nothing.

@@ -193,6 +193,9 @@ signoff-7  0597f1b     sign-off    +0.092     0         +0.016 fast  0         0
 final-23   4d2197c     antenna,    +0.092     0         +0.016 fast  0         0       jumper to Metal4 on signoff-7's eco2: no
                        final                                                            antenna; so23 layout and timing checks PASS
 t113-23    4d2197c     sign-off    +0.453     0         +0.048       .         .       --only timing on final-23 with 0.1.3: PASS
+signoff-8  208e89d     sign-off    +0.092     0         +0.016 fast  0         0       make signoff from an empty folder: every
+                                                                                        stage equal, final-23 again; SIGNOFF PASS,
+                                                                                        13.385 mW; 46,077 cells, 59.0%
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,

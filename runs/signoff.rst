@@ -1,6 +1,83 @@
 Sign-off of the odd-b netlist
 =============================
 
+signoff-8: release 1.2 from an empty build
+------------------------------------------
+
+signoff-8 is one ``make signoff`` at ``208e89d`` in a fresh clone whose build folder was empty,
+started at 15:03 UTC at the beginning of a session, at the default of 8 threads. Nothing heavy
+ran beside it: only document edits and three short reads of final-23, the lane report, the layout
+picture and a clock-level listing, each under 20 s. Its flow is that of ``4d2197c``, the antenna stage with the jumper rule, and
+the commits after ``4d2197c`` change only documents and run records. The flow took 2 h 52 min,
+and every stage came out byte for byte as in signoff-7's build and in final-23:
+
+=========  ===================================  ========  =============  =========
+stage      database                             md5sum    equal to       written
+=========  ===================================  ========  =============  =========
+synthesis  build/synth/basslet_deint.v          5097f807  signoff-7      15:04
+placement  build/place/basslet_deint.odb        0671c26d  signoff-7      15:09
+tree       build/cts/basslet_deint.odb          77de2800  signoff-7      15:13
+route      build/route/basslet_deint.odb        1d12d680  signoff-7      16:03
+ECO        build/eco/basslet_deint.odb          7b619005  signoff-7      16:53
+ECO 2      build/eco2/basslet_deint.odb         8640d0c8  signoff-7      17:34
+antenna    build/antenna/basslet_deint.odb      096de7f8  final-23       17:55
+final      build/final/basslet_deint.odb        096de7f8  final-23       17:55
+=========  ===================================  ========  =============  =========
+
+The final database's SHA-256 is ``274ab451...``, as final-23's, and the final netlist's md5sum is
+``a9b6e042`` in both. The antenna stage took 21 minutes where signoff-7's took 44, since the
+jumper ended it after three rounds::
+
+    antenna round 1: 2 nets over
+    antenna round 2: 2 nets over
+    antenna round 3: 1 nets over
+    jumper: sb_read_address[5] at _38767_/A0, 604.8 um of Metal2, to Metal4
+    antenna nets over after 3 rounds: 0
+
+The sign-off run (``signoff run --record``) took 2 h 18 min and ran every check::
+
+    PASS  antenna      1 of 1 items passed, 112 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: bench_symbol_cycles=1945 synth_cells=31423 die_area_um2=4.949e+06 core_area_um2=4.8711e+06
+    cell_area_um2=7.6193e+05 wire_length_um=3.1357e+06 power_mw=13.385 period_ns=10
+    setup_slack_ns=0.091786 hold_slack_ns=0.015871 timed_endpoints=26117 exceptions=16
+    excepted_endpoints=2022 max_delays_ns=10
+    SIGNOFF PASS basslet_deint: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The goals check passed ``power_mw 13.385 (at most 15.5)``. Against signoff-7 on final-22 only the
+layout's counts moved: the jumper took four diodes out (46,077 cells placed against 46,081), and
+with them 22 um2 of cell area and 0.1 uW of switching power. Timing, slew and capacitance read
+within a picosecond and half a femtofarad of final-22's:
+
+==============================  ==============================  ==============================
+item                            final-22 (signoff-7)            final-23 (signoff-8)
+==============================  ==============================  ==============================
+antenna                         1 net over (534 of 200)         no net over
+setup, slow                     +0.092 ns ``func``,             +0.092 ns ``func``,
+                                +1.574 ns ``shift``             +1.574 ns ``shift``
+hold                            +0.157, +0.065, +0.016 ns       +0.157, +0.065, +0.016 ns
+port skew                       0.142 ns                        0.142 ns
+clock-pin slew, typical         97.8 ps                         97.8 ps
+closest slew, capacitance       0.560 ns, 61.5 fF               0.560 ns, 61.45 fF
+power                           13.385 mW (switching 5.114)     13.385 mW (switching 5.114)
+IR drop                         0.137% VDD, 0.146% VSS          0.137% VDD, 0.146% VSS
+cells placed                    46,081, 59.0%                   46,077, 59.0%
+DRC, LVS                        862 rules, no marker; clean     862 rules, no marker; clean
+                                (199,542 instances)             (199,538 instances)
+mutants                         27 of 30, 20 of 20              27 of 30, 20 of 20
+==============================  ==============================  ==============================
+
+``make own-checks`` followed in the same run and passed all ten items on final-23. The SRAM clock
+lead is 0.951 to 1.079 ns at slow, the grid is at most 0.382 of the Metal1 limit (VSS), the
+``clk`` register arrivals spread over 0.274 ns at slow and 0.106 ns at fast, the nine chains of
+673, 672 and 104 flops shift through, and the final netlist gives ``workload: symbol_cycles 1945,
+at most 2083`` and the 6-cycle latency. ``make signoff`` ended with status 0, 5 h 40 min after it
+started (20:43 UTC). The record that it wrote replaces release 1.1's in runs/signoff.csv.
+
+Not run in this build: the timing group with release 0.1.3 and the hand-off views, which ran on
+the same database in the build of final-23 (t113-23 and views-23, in the next section), the timing
+simulation and the release run.
+
 signoff-7 and final-23: release 1.2's first build from an empty folder
 ----------------------------------------------------------------------
 

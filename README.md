@@ -11,11 +11,12 @@ RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, which replace the withdrawn 2048x64 macr
 
 ![Routed layout, cells coloured by unit](runs/final.png)
 
-The picture shows the routed layout of release 1.1 (run final-17): the eight SRAMs in two
-columns, the two demapper lanes (red and blue) filling the north band, the symbol-buffer write
-registers and the reader in channel C, the packer, deinterleaver and framer in the spine and the
-south band, and filler in grey. The pass-through trunk, which runs on TopMetal1 over the east
-column between its register stages at the north and south edges, is not drawn in this picture.
+The picture shows the routed layout of the release 1.2 candidate (run final-23): the eight
+SRAMs in two columns, the two demapper lanes (red and blue) filling the north band, the
+symbol-buffer write registers and the reader in channel C, the packer, deinterleaver and framer in
+the spine and the south band, and filler in grey. The pass-through trunk, which runs on TopMetal1
+over the east column between its register stages at the north and south edges, is not drawn in
+this picture. `make final-picture` draws it from the final database.
 runs/units.png is the same colouring on the placed design of an earlier run (place-9).
 
 **Release 1.1** is commit `bfb2903`, signed off with the kit's cell Liberty (libs.ref release
@@ -27,19 +28,18 @@ same final database (final-17), ended **SIGNOFF PASS** with 30 checks passed, an
 group passes on that database with the OpenROAD platform's release 0.1.3 too. signoff/pending
 lists nothing.
 
-**Release 1.2**, which must bring the power on the bench workload to at most 15.5 mW at typical
-(18.3 mW in release 1.1), is in progress and not signed off. Three clock-gate enables no longer
-open in every cycle while the datapath is disabled, and the clock groups below the tree are four
-times larger with smaller buffers and a drive buffer after each group driver (runs/power.rst).
-One `make signoff` from an empty build folder at `0597f1b` (signoff-7) ended **SIGNOFF FAIL** on
-one antenna violation alone. Its final database (final-22) meets setup and hold at every corner
-in both modes, draws 13.385 mW (the goal passes) and passes DRC and LVS. The two rows of
-signoff/pending that named the earlier final-21 also failed, because nothing failed under them
-any more, and they are removed. Commit `4d2197c` repairs the antenna with a jumper, and on its
-final database (final-23, built from signoff-7's ECO database) sign-off's layout and timing checks
-pass (so23, t113-23). No `make signoff` of `4d2197c` has run yet, so release 1.2 is not made. The
-table below keeps release 1.1's signed-off figures apart from the rows that name a release 1.2
-run.
+**Release 1.2** brings the power on the bench workload from 18.3 mW to 13.4 mW at typical,
+within the specification's 15.5 mW. Three clock-gate enables no longer open in every cycle while
+the datapath is disabled, and the clock groups below the tree are four times larger with smaller
+buffers and a drive buffer after each group driver (runs/power.rst). One `make signoff` from an
+empty build folder at `208e89d` (signoff-8) ended **SIGNOFF PASS** with 29 checks passed, the
+`power_mw` goal among them, and the project's own checks passed in the same run. Its
+final database is final-23 byte for byte, which the antenna stage of `4d2197c` had built from the
+ECO database of the earlier clean build signoff-7. On final-23 the timing group also passes with
+release 0.1.3 (t113-23), and the hand-off views read back with no negative slack (views-23). The
+release run (`signoff run --release`) and the timing simulation have not run on final-23 yet, so
+release 1.2 is not yet made. Its candidate is the commit that holds signoff-8's record in
+runs/signoff.csv.
 
 **Release 1.0** is commit `f531680`. It was closed and signed off with the OpenROAD platform's cell
 Liberty (release 0.1.3): one `make signoff` from an empty build folder (signoff-5) and the release
@@ -50,40 +50,42 @@ notes of both releases are in doc/release.rst, and the run records in runs/signo
 ## Targets and results
 
 Each figure names its run and, for timing, the cell Liberty release that it was timed with; the
-run records are in runs/. Sign-off's figures are those of the release run release-3 (`signoff run
---release` at `bfb2903`) on final-17, the final database of release 1.1, timed with the kit's
-libs.ref release 0.1.4 at every corner. The 0.1.3 figures are the timing group run with
-`-D cell_liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib` on the same database (t113-s6). The
-project's own scripts read 0.1.4. The README's figures come from commit `bfb2903`.
+run records are in runs/. Sign-off's figures are those of signoff-8, the sign-off run of one
+`make signoff` from an empty build folder at `208e89d`, on final-23, the final database of the
+release 1.2 candidate, timed with the kit's libs.ref release 0.1.4 at every corner. The 0.1.3
+figures are the timing group run with `-D cell_liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib` on the
+same database (t113-23). The project's own scripts read 0.1.4 and ran in the same `make signoff`.
+The README's figures come from commit `208e89d` (signoff-8), whose flow is that of `4d2197c`
+(t113-23, views-23). Release 1.1's figures are in doc/release.rst.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | release-3; `scripts/netlist_throughput` on final-17 |
-| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 16 cases) | release-3 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93%), 20 of 20 (100%); two survivors, listed under weaknesses. Release 1.2's RTL: 27 of 30 (90%), 20 of 20, a third survivor in a new gate enable | release-3; `--only mutants` at `dbf83f3` |
-| coverage | 90% lines and branches | 100% lines, 99.18% branches | release-3 |
-| cells | about 30,000 (the lock allows 44,000) | 31,197 at synthesis (5,486 flops); 46,006 placed, with the tree, repair, hold and SRAM pin buffers | release-3 |
-| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen; 59.2% placed | floorplan check on final-17, release-3 |
-| setup, slow | met in both modes | 0.1.4: +0.179 ns in `func`, +0.977 ns in `shift`. 0.1.3: +0.585 and +1.181 ns | release-3; t113-s6 |
-| hold | met at slow and fast | 0.1.4: +0.182 ns slow, +0.089 ns typical, +0.026 ns fast (worst over both modes). 0.1.3: +0.219, +0.122, +0.057 ns | release-3; t113-s6 |
-| port skew | 0.5 ns (signoff's bar) | 0.231 ns with 0.1.4, 0.232 ns with 0.1.3 | release-3; t113-s6 |
-| clock skew | (none given) | register arrival spread 0.434 ns at slow, 0.156 ns at fast in `clk`; 0.022 and 0.012 ns in `ring_clk` (0.1.4) | `scripts/clock_skew` on final-17 |
-| clock-pin slew | 150 ps at typical (signoff) | met: at most 59.3 ps with 0.1.4, 58.4 ps with 0.1.3 | release-3; t113-s6 |
-| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.998 to 1.097 ns (0.1.4) | `scripts/check_layout` on final-17 |
-| slew, capacitance | the Liberty limits | met at every corner with both releases; closest 282.4 fF against 300 (`place9649`) and 0.549 ns against 0.595 (`u_tab_bs` A_DIN[56]) at slow with 0.1.4, 282.3 fF and 0.548 ns with 0.1.3 | release-3; t113-s6 |
-| fanout | 8 (Liberty) | met | release-3 |
-| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | release-3 |
-| trunk | 129 nets on TopMetal1 over the east column | all 129 over the east column in the global routes, no overflow | route-16 |
-| equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | release-3 |
-| scan | shift through every chain | 9 chains (8 of 672 or 673 flops in `clk`, 1 of 104 in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-17 |
-| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (release-3's bench and gatesim). With routed delays (SDF with 0.1.4, Icarus): the workload passes at slow with late inputs and at fast with early inputs (185,390 of 185,390 cycles, 0 timing-check violations in 12,807 windows, `symbol_cycles` 1,945 in both), and both copies with a pass-through flop made late fail as they must | release-3; `make timing-sim` at `4a13edb` on final-17 (tsim-17) |
-| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-17 |
+| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | signoff-8; `scripts/netlist_throughput` on final-23 |
+| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 16 cases) | signoff-8 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 20 of 20 (100%); three survivors, listed under weaknesses | signoff-8 |
+| coverage | 90% lines and branches | 100% lines, 99.18% branches | signoff-8 |
+| cells | about 30,000 (the lock allows 44,000) | 31,423 at synthesis (31,348 logic cells, 5,486 flops); 46,077 placed, with the tree, repair, hold and SRAM pin buffers | signoff-8 |
+| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen; 59.0% placed | floorplan check on final-23, signoff-8 |
+| setup, slow | met in both modes | 0.1.4: +0.092 ns in `func`, +1.574 ns in `shift`. 0.1.3: +0.453 and +1.743 ns | signoff-8; t113-23 |
+| hold | met at slow and fast | 0.1.4: +0.157 ns slow, +0.065 ns typical, +0.016 ns fast (worst over both modes). 0.1.3: +0.208, +0.111, +0.048 ns | signoff-8; t113-23 |
+| port skew | 0.5 ns (signoff's bar) | 0.142 ns with 0.1.4 and with 0.1.3 | signoff-8; t113-23 |
+| clock skew | (none given) | register arrival spread 0.274 ns at slow, 0.106 ns at fast in `clk`; 0.028 and 0.013 ns in `ring_clk` (0.1.4) | `scripts/clock_skew` on final-23 |
+| clock-pin slew | 150 ps at typical (signoff) | met: at most 97.8 ps with 0.1.4, 96.4 ps with 0.1.3 | signoff-8; t113-23 |
+| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.951 to 1.079 ns (0.1.4) | `scripts/check_layout` on final-23 |
+| slew, capacitance | the Liberty limits | met at every corner with both releases; closest 61.5 fF against 64 (`u_tab_bs` A_DOUT[48]) and 0.560 ns against 0.595 (`u_tab_bs` A_DIN[62]) at slow with 0.1.4, 61.0 fF and 0.559 ns with 0.1.3 | signoff-8; t113-23 |
+| fanout | 8 (Liberty) | met | signoff-8 |
+| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | signoff-8 |
+| trunk | 129 nets on TopMetal1 over the east column | all 129 over the east column after detailed routing | route stage of signoff-8's build |
+| equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | signoff-8 |
+| scan | shift through every chain | 9 chains (8 of 672 or 673 flops in `clk`, 1 of 104 in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-23 |
+| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (signoff-8's bench and gatesim). With routed delays (SDF, Icarus): passed on release 1.1's final-17 (tsim-17); not yet run on final-23 | signoff-8; `make timing-sim` at `4a13edb` on final-17 |
+| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-23 |
 | pass-through | exactly 2 cycles | checked every cycle by the bench | bench, all runs |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.14% on VDD (1.68 mV), 0.15% on VSS (1.76 mV), at typical with 0.1.4 | release-3 |
-| electromigration | the technology LEF's DC limits | at most 0.331 of a limit | `scripts/em_check` on release-2's IR run |
-| DRC, LVS | clean | DRC clean (0 violations, the release bars' 590 rules), LVS clean | release-3 |
-| power | at most 15.5 mW at typical on the bench workload (release 1.2) | release 1.1: 18.3 mW with 0.1.4 (8.8 mW of it in the clock network). Release 1.2 so far: 13.385 mW on final-22 (internal 8.255, switching 5.114, leakage 0.016; clock network 5.224, sequential 4.310, combinational 3.178, macros 0.673), goal met; not signed off | release-3; signoff-7 |
-| hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written with 0.1.4 and read back clean, parasitics included; the read-back times the views with 0.1.4 at +0.179 ns setup and +0.028 ns hold at worst | `make views views-check` on final-17 in the build of signoff-6 (views-s6) |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.137% on VDD (1.64 mV), 0.146% on VSS (1.76 mV), at typical with 0.1.4 | signoff-8 |
+| electromigration | the technology LEF's DC limits | at most 0.382 of a limit | `scripts/em_check` on signoff-8's IR run |
+| DRC, LVS | clean | DRC clean (0 violations in all 862 rules of the kit's deck), LVS clean | signoff-8 |
+| power | at most 15.5 mW at typical on the bench workload | 13.385 mW with 0.1.4: internal 8.255, switching 5.114, leakage 0.016; clock network 5.224, sequential 4.310, combinational 3.178, macros 0.673 (release 1.1: 18.314 mW, 8.791 of it in the clock network) | signoff-8 |
+| hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written with 0.1.4 and read back clean, parasitics included; the read-back times the views with 0.1.4 at +0.092 ns setup and +0.015 ns hold at worst | `make views views-check` on final-23 (views-23) |
 
 ## Using the repository
 
@@ -118,6 +120,7 @@ sign-off command's twelve runs.
 | `floorplan`, `pdn`, `place` | outline, macros, pins and scan flops; power grid; placement (timing-driven, reset buffer trees) with timing in both modes |
 | `grt` | global route of the placed design, with the trunk report |
 | `scan`, `cts`, `route`, `eco`, `eco2`, `antenna`, `final` | scan chains, clock tree, detailed routing, two ECO rounds on the routed database (the second from the first's database and parasitics), antenna diodes, and jumpers for what two diode rounds leave, with an incremental detailed route, final views and GDS |
+| `final-picture` | the layout picture of the final database, cells coloured by unit (runs/final.png) |
 | `views` | hand-off views from the final database to build/views (below) |
 | `views-check`, `views-check-fault` | each view read back by the tool that uses it; the read-back shown failing on a truncated Liberty file, a GDS with a TopMetal2 shape and an SDC with a faster clock |
 | `signoff` | everything through `final`, then `signoff run signoff/basslet_deint.toml --record` and `own-checks`; fails if any of them fails. Not run by CI |
@@ -177,25 +180,25 @@ FEQ, pass-through, LDPC, ring, scan) with buses kept whole. The SDC of each mode
 constraints as OpenROAD read them on the final layout, with every port budget tied to the
 register clock pin that is nearest the mean arrival at all three corners, so it needs no
 sign-off helper. The timing models and the read-back's timing use the kit's cell Liberty
-release 0.1.4. The results below are from final-17's database, written by `make views` and read
-back by `make views-check` in the build of signoff-6 at `4a13edb` (views-s6).
+release 0.1.4. The results below are from final-23's database, written by `make views` and read
+back by `make views-check` at `4d2197c` (views-23).
 
 | view | file under build/views | read back by | result |
 |---|---|---|---|
 | layout | basslet_deint.gds, the final stage's stream | KLayout | one top cell, basslet_deint, with the die's extent (0, 0 to 1,951.20, 2,536.38 um) and no shape on TopVia2 or TopMetal2 |
 | abstract | basslet_deint.lef | OpenROAD `read_lef` | class BLOCK of the die's size, 493 port bits each on its edge and layer, 16 VDD and 16 VSS straps on TopMetal1 at 39.6 + 120 k and 99.6 + 120 k um, obstructions on Metal1 to Metal5 and TopMetal1 and nothing on TopMetal2 |
-| timing models | basslet_deint_slow.lib, basslet_deint_typ.lib, basslet_deint_fast.lib | OpenSTA `read_liberty` | 29 pins and buses in the interface order, VDD and VSS as pg_pin, 241 setup, 237 hold and 246 clock-to-output arcs, `clk` to `ldpc_valid` 4.109, 2.512 and 1.624 ns at slow, typical and fast |
-| netlist | basslet_deint.v | OpenSTA, with the SPEF and SDC | 46,014 instances, 493 ports, linked without a warning |
-| timing | the netlist, SPEF and SDC | OpenSTA with the kit's Liberty, every corner | worst setup +0.179 ns in `func` and +0.977 ns in `shift` at slow, worst hold +0.028 ns at fast in both, no corner negative |
-| netlist with supplies | basslet_deint.pwr.v | OpenROAD, against the kit's LEF | 198,267 instances with the fill, all 396,542 supply pins on VDD or VSS |
+| timing models | basslet_deint_slow.lib, basslet_deint_typ.lib, basslet_deint_fast.lib | OpenSTA `read_liberty` | 29 pins and buses in the interface order, VDD and VSS as pg_pin, 241 setup, 237 hold and 246 clock-to-output arcs, `clk` to `ldpc_valid` 4.037, 2.477 and 1.608 ns at slow, typical and fast |
+| netlist | basslet_deint.v | OpenSTA, with the SPEF and SDC | 46,085 instances, 493 ports, linked without a warning |
+| timing | the netlist, SPEF and SDC | OpenSTA with the kit's Liberty, every corner | worst setup +0.092 ns in `func` and +1.573 ns in `shift` at slow, worst hold +0.015 ns at fast in both, no corner negative |
+| netlist with supplies | basslet_deint.pwr.v | OpenROAD, against the kit's LEF | 199,538 instances with the fill, all 399,084 supply pins on VDD or VSS |
 | parasitics | basslet_deint.slow.spef, basslet_deint.typ.spef, basslet_deint.fast.spef | OpenSTA `read_spef` | every loaded net annotated in both modes |
 | constraints | basslet_deint.func.sdc, basslet_deint.shift.sdc | OpenSTA `read_sdc` | read without a warning and `check_setup` clean in both modes |
 
 `make views-check-fault` makes a Liberty file cut off after 100,000 bytes, a copy of the GDS
 with one TopMetal2 box (tests/faults/topmetal2_shape.py) and a copy of the views whose `func` SDC
 clocks `clk` at 8 ns under build/faults, and passes only if the read-back rejects all three. In
-views-s6 OpenSTA reported a `syntax error` at line 4299, KLayout one shape on TopMetal2, and the
-timing -1.821 ns of setup at slow.
+views-23 OpenSTA reported a `syntax error` at line 4299, KLayout one shape on TopMetal2, and the
+timing -1.908 ns of setup at slow.
 
 ## Layout of the repository
 
@@ -273,7 +276,7 @@ failed (`8f1d4cf`), and a demapper output register within a few femtofarads of i
 when the second round rerouted its net, so each round now upsizes the driver of every pin within
 5% of its slew or capacitance limit (`4f4d20e`). runs/liberty_release.rst has the record.
 
-**Release 1.2 (in progress).** The power on the bench workload was read first (runs/power.rst):
+**Release 1.2.** The power on the bench workload was read first (runs/power.rst):
 the datapath is disabled in 84% of the workload's cycles while the tables load, the clock above
 the group drivers ran in every cycle to 744 sinks, and three gates reloaded zeros in every
 disabled cycle. The deinterleaver's pointer and step gates now open while disabled only until
@@ -298,8 +301,12 @@ Metal2 onto a mux input, and none of the 12 diodes that the repair rounds placed
 the router joined each of them above Metal2. The antenna stage now adds a jumper to Metal4 beside
 the gate for a net that two diode rounds leave over (`4d2197c`). From signoff-7's ECO database
 that stage leaves no net over (final-23), and on final-23 sign-off's antenna, routing, DRC, LVS,
-electrical, slack and corner checks pass, as does the timing group with release 0.1.3. The
-release itself needs a `make signoff` of `4d2197c` from an empty build folder, which has not run.
+electrical, slack and corner checks pass, as does the timing group with release 0.1.3.
+
+One `make signoff` from an empty build folder at `208e89d` (signoff-8), whose flow is that of
+`4d2197c`, then built every stage byte for byte as before, final-23 included, and its sign-off run
+ended **SIGNOFF PASS** with 29 checks passed. The own checks passed in the same run.
+What is left for the release is the release run and the timing simulation on final-23.
 
 The design is flat, so flat timing across a hierarchy does not arise. signoff/pending lists
 nothing.
@@ -325,11 +332,11 @@ nothing.
   reference model does not decide that case, so no case is generated for it.
 - Release 1.0 (final-15) fails setup at slow in `func` by 0.183 ns when it is timed with the
   kit's cell Liberty release 0.1.4 (runs/liberty_release.rst). A chip that takes release 1.0 and
-  times it with 0.1.4 sees that path fail. Release 1.1 passes with both releases.
-- Hold at fast has 26 ps of margin with 0.1.4 (57 ps with 0.1.3), on the FEQ input `feq_i1[2]`
-  into the writer's beat register. Hold on the FEQ inputs is timed with the budget's minimum
-  input delay of 0 ns, so any clock skew at the chip that makes the FEQ's data arrive earlier
-  than that comes out of this margin.
+  times it with 0.1.4 sees that path fail. Releases 1.1 and 1.2 pass with both releases.
+- Hold at fast has 16 ps of margin with 0.1.4 (48 ps with 0.1.3) on final-23, on the FEQ input
+  `feq_i1[2]` into the writer's beat register (26 ps in release 1.1). Hold on the FEQ inputs is
+  timed with the budget's minimum input delay of 0 ns, so any clock skew at the chip that makes
+  the FEQ's data arrive earlier than that comes out of this margin.
 - In release 1.1, one gate of the reader's E6 select (an `sg13g2_a22oi_1`) drives about 760 um of
   wire across channel C, with a slew of 2.43 ns against its pin's limit of 2.51 ns at slow on
   final-16, and still within 5% of that limit on final-17 (the ECO log of eco2-17). The route
@@ -341,15 +348,12 @@ nothing.
   branch reads before it has written it falls in the start-up fill that is discarded, so only the
   `di_1` address pins show it, and the bench (locked) does not watch them. It is listed, not
   answered with a test.
-- Release 1.2's clock spreads the `clk` register arrivals over 0.274 ns at slow and 0.106 ns at
-  fast on final-23 (`scripts/clock_skew`; 0.434 and 0.156 ns in release 1.1), but it leaves hold
-  at fast only 16 ps of margin on final-22, on the same FEQ input path as release 1.1's 26 ps.
 - The antenna stage's jumper rewrites the guides of a net by its own rule (two GCells up to
   Metal4 beside the gate). It has been used on one net, sb_read_address[5], and it does not
   check that the layer two above has room before the detailed route runs.
 - The clock gates assume the state that a reset gives, so a reset must follow scan before the
   block is used again (specification, Clocking and power).
-- Sign-off's rtl check proves 19,081 of 19,199 compare points; the other 118, lane products of the
-  demapper, rest on 20,000 random cycles. DRC treats the SRAMs as black boxes and checks no
+- Sign-off's rtl check proves 19,069 of 19,199 compare points; the other 130, lane products of the
+  demapper, rest on 20,000 random cycles (118 in release 1.1). DRC treats the SRAMs as black boxes and checks no
   density, the release run leaves out the kit's extra DRC rules on a design of this size, and
   power leaves out glitches.
