@@ -72,9 +72,10 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # rst_n and ring_rst_n reach only the async clears of the reset synchronizers,
-# which release them in their own domain. They are bounded so that assertion
-# reaches every synchronizer within 10 ns, and hold is not checked because
-# release is retimed by the synchronizer itself.
+# which release them in their own domain, and the first stage of the level
+# synchronizer through which the other domain reads them. They are bounded so
+# that assertion reaches every synchronizer within 10 ns, and hold is not
+# checked because each synchronizer retimes them.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]

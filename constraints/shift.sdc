@@ -71,7 +71,8 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[8]}]
 
 # Asynchronous resets
 # In test mode rst_n and ring_rst_n drive the async clears of their domains
-# directly, and they are held inactive while the chains shift. They are bounded
+# directly, and the other domain's level synchronizer as data. They are held
+# inactive while the chains shift. They are bounded
 # so that assertion reaches every register within 10 ns, and hold is not checked.
 set_input_delay {*}$core 0.0 [get_ports rst_n]
 set_input_delay {*}$ring 0.0 [get_ports ring_rst_n]

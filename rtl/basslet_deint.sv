@@ -42,12 +42,9 @@ module basslet_deint #(
   // Scan chains are stitched in the layout, so the RTL only reserves the ports
   assign scan_out = '0;
 
-  // Resets
+  // Resets. Each domain reads the other's reset through a level synchronizer in the crossing.
   logic core_rst_n;
   logic ring_reset_n;
-  logic ring_reset_in_core_n;
-  logic core_in_reset_n;
-  logic crossing_core_rst_n;
 
   basslet_reset_sync u_core_reset (
     .clk         (clk),
@@ -63,23 +60,6 @@ module basslet_deint #(
     .reset_n_out (ring_reset_n)
   );
 
-  basslet_reset_sync u_ring_reset_in_core (
-    .clk         (clk),
-    .reset_n_in  (ring_rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (ring_reset_in_core_n)
-  );
-
-  basslet_reset_sync u_core_reset_in_ring (
-    .clk         (ring_clk),
-    .reset_n_in  (rst_n),
-    .test_mode   (test_mode),
-    .reset_n_out (core_in_reset_n)
-  );
-
-  // The core half of the crossing is cleared by either domain's reset
-  assign crossing_core_rst_n = core_rst_n & ring_reset_in_core_n;
-
   // Configuration and status
   logic        enable;
   logic        start_copy;
@@ -92,7 +72,7 @@ module basslet_deint #(
   logic        status_overrun;
   logic        status_short;
   logic        status_stray;
-  logic        status_drop;
+  logic [1:0]  status_drops;
   logic        status_fill_lost;
   logic        wcopy;
   logic        reader_copy;
@@ -121,7 +101,7 @@ module basslet_deint #(
   basslet_ring_node u_ring_node (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_reset_n),
-    .core_in_reset_n (core_in_reset_n),
+    .core_reset_n    (rst_n),
     .ring_in_valid   (ring_in_valid),
     .ring_in_data    (ring_in_data),
     .ring_out_valid  (ring_out_valid),
@@ -139,7 +119,8 @@ module basslet_deint #(
 
   basslet_ring_core u_ring_core (
     .clk               (clk),
-    .reset_n           (crossing_core_rst_n),
+    .reset_n           (core_rst_n),
+    .ring_reset_n      (ring_rst_n),
     .req               (req),
     .req_seq           (req_seq),
     .req_write         (req_write),
@@ -197,7 +178,7 @@ module basslet_deint #(
     .status_short      (status_short),
     .status_stray      (status_stray),
     .status_fill_lost  (status_fill_lost),
-    .status_drop       (status_drop),
+    .status_drops      (status_drops),
     .wcopy             (wcopy),
     .reader_copy       (reader_copy),
     .reader_busy       (reader_busy),
@@ -290,7 +271,7 @@ module basslet_deint #(
     .status_overrun      (status_overrun),
     .status_short        (status_short),
     .status_stray        (status_stray),
-    .status_drop         (status_drop)
+    .status_drops        (status_drops)
   );
 
   // Tone-order reader

@@ -25,7 +25,7 @@ module basslet_regs (
   input  logic        status_short,
   input  logic        status_stray,
   input  logic        status_fill_lost,
-  input  logic        status_drop,
+  input  logic [1:0]  status_drops,
   input  logic        wcopy,
   input  logic        reader_copy,
   input  logic        reader_busy,
@@ -170,14 +170,16 @@ module basslet_regs (
     end
   end
 
-  // Drop counter, saturating. A drop in the cycle of a clearing write counts from zero.
+  // Drop counter, saturating. The drops of the cycle of a clearing write count from zero.
   logic        drop_clear;
   logic        drop_load;
   logic        drop_clock;
   logic [15:0] drop_count;
+  logic [16:0] drop_sum;
 
   assign drop_clear = register_write && select_drop;
-  assign drop_load  = drop_clear || status_drop;
+  assign drop_load  = drop_clear || status_drops != 2'd0;
+  assign drop_sum   = {1'b0, drop_count} + {15'd0, status_drops};
 
   basslet_clock_gate u_drop_gate (
     .clk       (clk),
@@ -190,9 +192,11 @@ module basslet_regs (
     if (!rst_n) begin
       drop_count <= 16'd0;
     end else if (drop_clear) begin
-      drop_count <= {15'd0, status_drop};
+      drop_count <= {14'd0, status_drops};
+    end else if (drop_sum[16]) begin
+      drop_count <= 16'hFFFF;
     end else begin
-      drop_count <= drop_count + {15'd0, drop_count != 16'hFFFF};
+      drop_count <= drop_sum[15:0];
     end
   end
 

@@ -1,10 +1,12 @@
 // Core half of the ring crossing. It takes a request when the synchronized req rises, waits two
-// cycles so that a ring reset asserted before the capture has cleared it, and then holds the
-// command to the register file until it is done. The response is held with ack high until req
-// falls. Both resets clear it, so a ring reset cancels a command that is still waiting.
+// cycles, and then holds the command to the register file until it is done. The response is held
+// with ack high until req falls. The core reset clears it, and the ring reset, read through a
+// level synchronizer, cancels it at a clk edge, so a command that is still waiting makes no
+// access and sends no response.
 module basslet_ring_core (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        ring_reset_n,
   input  logic        req,
   input  logic        req_seq,
   input  logic        req_write,
@@ -35,28 +37,48 @@ module basslet_ring_core (
     .q       (req_synced)
   );
 
-  // Handshake control
+  // Ring reset from the ring_clk domain, with no reset of its own like the one in the ring node
+  logic ring_running;
+
+  basslet_sync #(
+    .WIDTH (1)
+  ) u_ring_reset_sync (
+    .clk     (clk),
+    .reset_n (1'b1),
+    .d       (ring_reset_n),
+    .q       (ring_running)
+  );
+
+  // Handshake control. The command is also masked in the cycle in which the ring reset is first
+  // seen, so no access is made once the synchronizer shows the reset.
   logic guard_first;
   logic guard_second;
+  logic command_held;
   logic idle;
   logic capture;
   logic finish;
 
-  assign idle    = !guard_first && !guard_second && !command_valid && !ack;
-  assign capture = idle && req_synced;
-  assign finish  = command_valid && command_done;
+  assign idle          = !guard_first && !guard_second && !command_held && !ack;
+  assign capture       = idle && req_synced && ring_running;
+  assign command_valid = command_held && ring_running;
+  assign finish        = command_valid && command_done;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      guard_first   <= 1'b0;
-      guard_second  <= 1'b0;
-      command_valid <= 1'b0;
-      ack           <= 1'b0;
+      guard_first  <= 1'b0;
+      guard_second <= 1'b0;
+      command_held <= 1'b0;
+      ack          <= 1'b0;
+    end else if (!ring_running) begin
+      guard_first  <= 1'b0;
+      guard_second <= 1'b0;
+      command_held <= 1'b0;
+      ack          <= 1'b0;
     end else begin
-      guard_first   <= capture;
-      guard_second  <= guard_first;
-      command_valid <= guard_second || (command_valid && !command_done);
-      ack           <= finish || (ack && req_synced);
+      guard_first  <= capture;
+      guard_second <= guard_first;
+      command_held <= guard_second || (command_held && !command_done);
+      ack          <= finish || (ack && req_synced);
     end
   end
 

@@ -2,13 +2,14 @@
 // through in one ring cycle, and a request to this node is taken off the ring when the node is
 // idle and the core is out of reset. The request goes to the core over a four-phase req/ack
 // handshake, and its response leaves in the first empty slot once it is ready. A request that
-// finds the node busy or the core in reset gets an error response at once in its own slot.
+// finds the node busy or the core in reset gets an error response at once in its own slot. The
+// core reset is read only through a level synchronizer, so every decision of an edge sees it alike.
 module basslet_ring_node #(
   parameter logic [3:0] NODE_ID = 4'd1
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
-  input  logic        core_in_reset_n,
+  input  logic        core_reset_n,
   input  logic        ring_in_valid,
   input  logic [39:0] ring_in_data,
   output logic        ring_out_valid,
@@ -41,11 +42,23 @@ module basslet_ring_node #(
 
   assign for_node = ring_in_valid && !ring_in_data[39] && ring_in_data[38:35] == NODE_ID;
 
-  // Handshake control. core_in_reset_n asserts asynchronously and is read here as a level, so a
-  // core reset that asserts inside the setup window of a ring edge can reach the flops of this
-  // block one edge apart.
+  // Core reset from the clk domain. The synchronizer has no reset of its own, so that after a
+  // ring reset it already holds the core's state.
+  logic core_running;
+
+  basslet_sync #(
+    .WIDTH (1)
+  ) u_core_reset_sync (
+    .clk     (ring_clk),
+    .reset_n (1'b1),
+    .d       (core_reset_n),
+    .q       (core_running)
+  );
+
+  // Handshake control
   logic guard_first;
   logic guard_second;
+  logic guard_third;
   logic pending;
   logic reset_seen;
   logic idle;
@@ -53,26 +66,29 @@ module basslet_ring_node #(
   logic capture;
   logic abort;
 
-  assign idle    = !req && !guard_first && !guard_second && !pending && !ack_synced;
-  assign take    = for_node && idle && core_in_reset_n;
-  assign capture = req && core_in_reset_n && ack_synced;
-  assign abort   = req && !core_in_reset_n;
+  assign idle    = !req && !guard_first && !guard_second && !guard_third && !pending && !ack_synced;
+  assign take    = for_node && idle && core_running;
+  assign capture = req && core_running && ack_synced;
+  assign abort   = req && !core_running;
 
-  // A core reset seen at any edge after the take, including the two guard edges after the
-  // capture, turns the response into an error, because the core may have lost or torn it.
+  // A core reset seen at any edge after the take turns the response into an error, because the
+  // core may have lost or torn it. The three guard edges after the capture cover a reset that
+  // fell just before the capture and is still passing the synchronizer.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       req          <= 1'b0;
       guard_first  <= 1'b0;
       guard_second <= 1'b0;
+      guard_third  <= 1'b0;
       pending      <= 1'b0;
       reset_seen   <= 1'b0;
     end else begin
-      req          <= take || (req && core_in_reset_n && !ack_synced);
+      req          <= take || (req && core_running && !ack_synced);
       guard_first  <= capture;
       guard_second <= guard_first;
-      pending      <= abort || guard_second || (pending && ring_in_valid);
-      reset_seen   <= !take && (reset_seen || !core_in_reset_n);
+      guard_third  <= guard_second;
+      pending      <= abort || guard_third || (pending && ring_in_valid);
+      reset_seen   <= !take && (reset_seen || !core_running);
     end
   end
 

@@ -54,7 +54,7 @@ module basslet_writer (
   output logic        status_overrun,
   output logic        status_short,
   output logic        status_stray,
-  output logic        status_drop
+  output logic [1:0]  status_drops
 );
 
   localparam logic [1:0] IDLE    = 2'd0;
@@ -101,7 +101,6 @@ module basslet_writer (
   logic       started;
   logic       copy_held;
   logic [1:0] busy;
-  logic       drop_pending;
 
   // The first enabled cycle still takes START_COPY, so that one CTRL write can set both fields
   assign wcopy = started ? copy_held : start_copy;
@@ -123,17 +122,21 @@ module basslet_writer (
   logic write_beat;
   logic write_bank;
   logic new_bank;
+  logic [1:0] busy_seen;
 
   assign handle    = beat_valid & enable;
   assign beat_copy = wcopy ^ (beat_start & beat_swap);
   assign is_open   = state == OPEN;
   assign in_order  = beat_pair == next_pair;
-  assign new_bank  = busy[0];
 
+  // A start beat that drops the open symbol frees its bank for the new symbol on the same beat
   assign start_drop_open = handle & beat_start & is_open;
+  assign busy_seen       = busy & ~({open_bank, ~open_bank} & {2{start_drop_open}});
+  assign new_bank        = busy_seen[0];
+
   assign start_short     = handle & beat_start & (beat_pair != 10'd0);
-  assign start_overrun   = handle & beat_start & (beat_pair == 10'd0) & (&busy);
-  assign start_open      = handle & beat_start & (beat_pair == 10'd0) & ~(&busy);
+  assign start_overrun   = handle & beat_start & (beat_pair == 10'd0) & (&busy_seen);
+  assign start_open      = handle & beat_start & (beat_pair == 10'd0) & ~(&busy_seen);
   assign next_write      = handle & ~beat_start & is_open & in_order;
   assign next_drop       = handle & ~beat_start & is_open & ~in_order;
   assign complete        = next_write & (beat_pair == 10'd1023);
@@ -208,27 +211,16 @@ module basslet_writer (
 
   assign bank_busy = busy;
 
-  // Status pulses
-  // Two drops from one beat leave a second DROP_COUNT pulse for the next cycle. A beat after a
-  // double drop finds no open symbol, so it drops at most one more and one pending pulse is enough.
+  // Status pulses. One start beat can drop the open symbol and itself, so the drop count of a
+  // cycle is 0, 1 or 2.
   logic any_drop;
 
   assign any_drop = open_dropped | new_dropped;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drop_pending <= 1'b0;
-    end else if (!enable) begin
-      drop_pending <= 1'b0;
-    end else begin
-      drop_pending <= (drop_pending & any_drop) | (open_dropped & new_dropped);
-    end
-  end
-
   assign status_overrun = start_overrun;
   assign status_short   = start_drop_open | start_short | next_drop;
   assign status_stray   = handle & ~beat_start & (state == IDLE);
-  assign status_drop    = drop_pending | any_drop;
+  assign status_drops   = {open_dropped & new_dropped, open_dropped ^ new_dropped};
 
   // tab_bs port, ring in cycles without a beat
   logic table_read;

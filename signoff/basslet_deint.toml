@@ -44,7 +44,7 @@ sdc = ["constraints/shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "both resets are asynchronous pins that go only into two-stage reset synchronizers"
+reason = "both resets are asynchronous pins that go only into two-stage synchronizers: the reset synchronizers of their own domain and the level synchronizer through which the other domain reads them"
 
 # Ring to core: a four-phase handshake. The request and acknowledge levels
 # cross through two-stage synchronizers; the payload in each direction is held
