@@ -126,8 +126,9 @@ Resets
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are active low. Each is
 asserted asynchronously and released through a two-stage reset synchronizer in its own domain, so
 a domain leaves reset two edges of its own clock after its pin rises, and its clock must run for
-that. Each reset also reaches the other domain through a synchronizer of that domain, to clear the
-ring-to-core crossing. The SDC bounds the delay from each reset pin to 10 ns.
+that. Each reset also reaches the other domain as a level, through a two-stage synchronizer of that
+domain, which ends or cancels a request in the ring-to-core crossing at an edge of that domain's
+clock. The SDC bounds the delay from each reset pin to 10 ns.
 
 Each reset must stay low for at least 4 ``ring_clk`` cycles (200 ns, or 20 ``clk`` cycles), so that
 the other domain sees it through its own synchronizer and every handshake of the crossing is

@@ -135,7 +135,7 @@ address    name        access  reset    fields
 ``0x01``   STATUS      rw1c    0        [0] OVERRUN, [1] SHORT, [2] STRAY, [3] FILL_LOST (sticky, write 1 to
                                         clear); [8] ``wcopy``, [9] copy of the bank being read, [10] reader
                                         busy, [11] bank 0 busy, [12] bank 1 busy (read-only)
-``0x02``   DROP_COUNT  rw      0        [15:0] dropped symbols, saturating; any write clears it
+``0x02``   DROP_COUNT  rw      0        [15:0] dropped symbols, saturating at 0xFFFF, any write clears it
 ``0x04``   NTONES0     rw      0        [10:0] loaded tones of copy 0
 ``0x05``   NTONES1     rw      0        [10:0] loaded tones of copy 1
 ``0x06``   NBITS0      rw      0        [14:0] soft bits per symbol of copy 0, the fill length
@@ -149,7 +149,8 @@ NTONES and NBITS of a copy describe that copy's tables, and the host keeps them 
 equals the sum of the bit counts of the tones listed in ``tab_to``). CW_LEN must be set to 1 or more
 before the datapath is enabled. A read of STATUS returns the sticky bits as they are when the read
 executes. A sticky bit that is set in the same cycle as a write of 1 clears it stays set, and a drop in the
-same cycle as a write to DROP_COUNT leaves it at 1.
+same cycle as a write to DROP_COUNT leaves it at the number of drops of that cycle (1, or 2 for a
+start beat that drops the open symbol and itself).
 
 Requests that meet
 ------------------
@@ -175,7 +176,9 @@ a swap on a dropped symbol                     takes effect for the writer, the 
 a second request while one is executing        answered at once with an error in its own slot
 a request during either reset                  core reset: error response in its own slot; ring reset: the
                                                slot is lost
-a core reset while a request executes          the request gets an error response
+a core reset while a request executes          the request gets an error response, but a response
+                                               that the ring half has already captured can go out
+                                               as captured (Response timing)
 a ring reset while a request executes          execution is cancelled, the core registers and tables are not
                                                changed by it, and no response is sent
 two sticky status events in one cycle          both bits are set
@@ -197,9 +200,9 @@ core half acts       from ``clk`` edge c+4 (``req`` through two synchronizer sta
 register access      the register is written at ``clk`` edge c+5, and ``ack`` rises at c+6
 table access         the access takes the first cycle g from cycle c+4 on in which its macro is
                      free, and ``ack`` rises at ``clk`` edge g+4
-response ready       at ring edge f+5 (``ack`` through two synchronizer stages at f and f+1,
-                     response captured at f+2, then the two-edge wait)
-response sent        in the outgoing slot of the first ring edge from f+5 on whose incoming slot
+response ready       at ring edge f+6 (``ack`` through two synchronizer stages at f and f+1,
+                     response captured at f+2, then the three-edge wait)
+response sent        in the outgoing slot of the first ring edge from f+6 on whose incoming slot
                      is empty
 ===================  ==========================================================================
 
@@ -210,18 +213,31 @@ long as beats arrive back to back or the reader issues positions without a gap, 
 whole symbol.
 
 ``ack`` of a register access rises 60 to 70 ns after r, between two ring edges, so an idle node
-answers a register access at ring edge r+7 whatever the phase of the two clocks, or in the first
+answers a register access at ring edge r+8 whatever the phase of the two clocks, or in the first
 empty slot after it. For example, a read of ID sampled at ring edge 12 is answered in the outgoing
-slot of ring edge 19 if the incoming slot of edge 19 is empty. A table access that finds its
-macro free at once answers at r+7 as well, and one ring edge later for about every five ``clk``
+slot of ring edge 20 if the incoming slot of edge 20 is empty. A table access that finds its
+macro free at once answers at r+8 as well, and one ring edge later for about every five ``clk``
 cycles that it waits.
 
-A core reset that asserts while the ring half still holds ``req`` ends the handshake: the first
-ring edge that sees the reset makes the response an error, and it goes out in the first empty slot
-after that edge. A core reset after the ring half has captured the response turns it into an
-error at its usual time.
+The ring half sees a core reset through its synchronizer. Let j be the first ring edge that
+samples ``rst_n`` low. A request to node 1 in the incoming slot of ring edge j+2 or later is
+answered in its own slot with an error, and one sampled at j or j+1 is still taken if the node is
+idle. A taken request whose response has not been captured (``req`` still high) ends at ring edge
+j+2, and its error response goes out in the first empty slot from ring edge j+3 on. Once the
+response is captured, a core reset that the ring half sees before the ring edge E that sends the
+response turns it into an error, and a later one leaves it as captured: the response is an error
+if j is E-3 or earlier, and as captured if j is E-2 or later. Such a late response is true, since
+the write had been made before the reset cleared the registers, and a read carries the value from
+before the reset.
+
+The core half sees a ring reset through its synchronizer. Let i be the first ``clk`` edge that
+samples ``ring_rst_n`` low. From cycle i+1 on (cycle n starts at ``clk`` edge n) the core half
+makes no register or table access, and its handshake is cleared at ``clk`` edge i+2. An access
+made in cycle i or earlier stands. So a register access is cancelled if i is c+3 or earlier and
+stands if i is c+4 or later, and a table access granted in cycle g stands if g is i or earlier and
+is cancelled otherwise. No response is sent either way, since the ring half is in reset.
 
 The edges above assume that each synchronizer passes its input at the first edge that samples
 it, as in simulation. In silicon a synchronizer can take one edge more, which moves a response
-by a ring cycle, or by two for a table access. The testbench checks every response at the ring
-edge that this timing gives.
+by a ring cycle, or by two for a table access, and moves the edges at which a reset is seen by one
+edge. The testbench checks every response at the ring edge that this timing gives.

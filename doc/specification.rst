@@ -80,10 +80,11 @@ While it is enabled, the beat in the input register is handled in cycle t as fol
 
 1. A beat with ``feq_sym_start`` first applies ``feq_swap``: if set, the writer copy ``wcopy``
    toggles, and the new value applies to this beat. If a symbol was open, that symbol is dropped
-   as short. The beat then starts a new symbol. If its pair index is not 0, the new symbol is
-   dropped as short at once. Otherwise the writer takes a free bank (bank 0 if it is free, else
-   bank 1). If neither bank is free, the symbol is dropped as an overrun. Otherwise the symbol is
-   open in that bank with copy ``wcopy``, and the beat is written.
+   as short, and its bank is free for the new symbol on the same beat. The beat then starts a new
+   symbol. If its pair index is not 0, the new symbol is dropped as short at once. Otherwise the
+   writer takes a free bank (bank 0 if it is free, else bank 1). If neither bank is free, the
+   symbol is dropped as an overrun. Otherwise the symbol is open in that bank with copy ``wcopy``,
+   and the beat is written.
 2. A beat without ``feq_sym_start`` while a symbol is open is written if its pair index is the next
    one expected. The 1,024th beat (pair 1,023) completes the symbol, and the writer becomes idle.
    A beat with any other pair index drops the symbol as short.
@@ -95,14 +96,16 @@ So a symbol is complete and accepted at its 1,024th in-order beat. Beats that fo
 busy is dropped, and its swap flag still takes effect. A bank is busy from the beat that opens a
 symbol in it until the reader's last symbol-buffer read of that symbol, or until the symbol is
 dropped. For a beat in the input register in cycle t, the writer decides on the busy flags as they
-are in cycle t, and its own state changes at edge t+1: the opened bank becomes busy and a dropped
-symbol's bank becomes free at edge t+1. The reader frees a bank at edge E4 of the last position
-of that bank's entry, or at the edge that retires an entry with no positions. While disabled, ``wcopy`` follows the CTRL field
-START_COPY.
+are in cycle t, apart from the bank that the beat frees in step 1, and its own state changes at
+edge t+1: the opened bank becomes busy and a dropped symbol's bank becomes free at edge t+1. The
+reader frees a bank at edge E4 of the last position of that bank's entry, or at the edge that
+retires an entry with no positions. While disabled, ``wcopy`` follows the CTRL field START_COPY.
 
-Every dropped symbol adds one to DROP_COUNT and sets OVERRUN or SHORT. It is replaced in the
-output by a fill of neutral LLRs (next section). The beats of a dropped symbol that were already
-written stay in the bank and are never read.
+Every dropped symbol sets OVERRUN or SHORT and adds one to DROP_COUNT, which saturates at 0xFFFF.
+The drops of the beat handled in cycle t are counted at edge t+1, so a start beat that drops the
+open symbol and itself adds two at that edge. A dropped symbol is replaced in the output by a fill
+of neutral LLRs (next section). The beats of a dropped symbol that were already written stay in the
+bank and are never read.
 
 Reader queue and fills
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -129,8 +132,7 @@ are taken in order, and an event is lost if the queue, with the entries of the c
 event taken before it at the same edge, already holds four. This holds even if the head retires at
 that edge. For example, with three entries and two events at one edge, the first enters and the
 second is lost. A lost event sets the sticky status bit FILL_LOST. A lost bank entry frees its bank at that
-edge, so a bank is never left busy. A short symbol dropped by the next ``feq_sym_start`` frees its
-bank for the new symbol on the same beat.
+edge, so a bank is never left busy.
 
 Demapper
 --------
@@ -509,15 +511,17 @@ FEQ and pass-through inputs      ignored during reset                   taken
 LDPC and pass-through valid      low during reset                       as usual
 ring slots                       pass through, requests to this node    ``ring_out_valid`` low, slots
                                  get an error response in their slot    lost
-a request being executed         answered with an error                 execution cancelled, no response
+a request being executed         error response, but one already        cancelled if its access is not yet
+                                 captured can go out unchanged          made, no response
 ===============================  =====================================  =====================================
 
 Both resets together do both. Each domain leaves reset two edges of its own clock after its reset
 pin rises, through its reset synchronizer, and the slots of those two ring cycles are lost as during
 the reset. A request in the first ring cycle after that, while the core is out of reset, is taken as
-usual. A request in the first ring cycles after
-``rst_n`` is released gets an error response until the core half of the crossing is out of
-reset, which is at most 4 ``ring_clk`` cycles after the release.
+usual. After ``rst_n`` rises, the ring half sees the release through its synchronizer. With k the
+first ring edge that samples ``rst_n`` high, a request in the incoming slot of ring edge k+2 or
+later is taken again, and one before that gets an error response in its own slot. Ring edge k+2
+comes at most 3 ``ring_clk`` cycles after the release, or 4 if the synchronizer takes an edge more.
 
 Ring-to-core crossing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -529,22 +533,32 @@ error flag and data) held stable. The ring half sees ``ack`` through its own syn
 response and lowers ``req``, and the core lowers ``ack`` in turn. The ring half then waits for
 ``ack`` to fall before it takes a new request.
 
-Each half is reset by both resets. The core half is cleared by the core reset and by the ring
-reset, each through a reset synchronizer in the ``clk`` domain. The ring half is cleared by the ring
-reset, and it sees the core reset as a level through a reset synchronizer in the ``ring_clk``
-domain, which asserts at once and releases two ``ring_clk`` edges after ``rst_n`` rises.
+The ring half is cleared asynchronously by the ring reset only, and the core half by the core
+reset only. Each half reads the other domain's reset as a level, through a two-stage synchronizer
+in its own clock domain: the ring half reads ``rst_n`` and the core half reads ``ring_rst_n``. These
+two synchronizers are not reset, so each follows the other reset while its own domain is in reset
+too, and every decision of a half at one edge sees the same value.
 
-A payload can tear if the other domain's reset clears it while it is captured. After capturing a
-payload, each half waits two cycles of its own clock, in which any reset asserted before the
-capture has reached it, and acts only if no reset was seen. So the core executes a request only if
-no ring reset was seen from its capture on, and the ring half gives a good response only if no core
-reset was seen from its capture on and the response carries the request's sequence bit. Otherwise
-the ring half answers with an error. A late response is never paired with the next request because
-of the sequence bit.
+When the ring half sees the core reset, it refuses requests in their own slots, and a request that
+it has taken and whose response it has not yet captured ends with an error response. When the core
+half sees the ring reset, it masks the command from that ``clk`` cycle on, so an access that has not
+been made is cancelled, clears its handshake at the next ``clk`` edge, and captures no new request
+until the reset is over. An access already made stands, and no response is sent, since the ring
+half is in reset.
+
+After capturing a request, the core half waits two cycles before it acts, so a ring reset asserted
+before the capture cancels the access. After capturing a response, the ring half waits three edges
+before it can send it, which covers a core reset asserted before the capture while it passes the
+synchronizer. A core reset that the ring half sees after the capture and before the ring edge that
+sends the response turns the response into an error, and a later one leaves it as captured. Such a
+late response is true, since the write had been made before the reset cleared the registers, and a
+read carries the value from before the reset. The response is also an error unless it carries the
+request's sequence bit, so a late response is never paired with the next request.
 
 With one register at each step, the handshake's steps fall on fixed edges of the two clocks. The
-interface description gives the resulting response timing (Basslet-DEINT interface, Response
-timing), and the testbench checks every response against it.
+interface description gives the resulting response timing and the edges at which each half sees
+the other reset (Basslet-DEINT interface, Response timing), and the testbench checks every response
+against it.
 
 Pass-through
 ------------
