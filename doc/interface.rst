@@ -88,9 +88,9 @@ pass unchanged. A request to node 1 is taken off the ring as follows.
 * If the node is idle and the core is out of reset, the request is taken and its slot goes on
   empty. The request executes in the core domain. Its response goes out in the first empty slot
   that arrives once it is ready.
-* If the node is busy (from taking a request until its response has gone out and the crossing is
-  idle again), or the core is in reset, the request is answered at once in its own slot with an
-  error response.
+* If the node is busy, or the core is in reset, the request is answered at once in its own slot
+  with an error response. The node is busy from the ring edge that takes a request up to the ring
+  edge that sends its response, and it takes a request again from the ring edge after that.
 
 A response carries the node number 1, the request's sequence bit, write flag and address, the error
 bit, and the read data (for a write, the write data; for an error, 0). ``ring_out_data`` is 0 while
@@ -115,7 +115,7 @@ address              space
 ``0x0000-0x00FF``    registers (below); unused addresses in this range give an error
 ``0x4000-0x4FFF``    ``tab_bs`` entries: bit 11 the copy, bits 10 to 0 the tone index
 ``0x8000-0x8FFF``    ``tab_to`` entries: bit 11 the copy, bits 10 to 0 the position
-other                error
+other                error, answered with the timing of a register access
 ===================  ==========================================================================
 
 A ``tab_bs`` entry is ``{bits[3:0], exp[3:0], mant[7:0]}``. A ``tab_to`` entry holds the tone index
@@ -131,10 +131,13 @@ core reset.
 =========  ==========  ======  =======  ===================================================================
 address    name        access  reset    fields
 =========  ==========  ======  =======  ===================================================================
-``0x00``   CTRL        rw      0        [0] ENABLE, [1] START_COPY (``wcopy`` while disabled)
+``0x00``   CTRL        rw      0        [0] ENABLE, [1] START_COPY (``wcopy`` while disabled and in the
+                                        first enabled cycle, so one write can set both)
 ``0x01``   STATUS      rw1c    0        [0] OVERRUN, [1] SHORT, [2] STRAY, [3] FILL_LOST (sticky, write 1 to
-                                        clear); [8] ``wcopy``, [9] copy of the bank being read, [10] reader
-                                        busy, [11] bank 0 busy, [12] bank 1 busy (read-only)
+                                        clear); [8] ``wcopy``, [9] copy of the last ``tab_to`` position
+                                        issued (0 after reset and while disabled), [10] reader busy (the
+                                        reader queue holds an entry, and issued items do not count),
+                                        [11] bank 0 busy, [12] bank 1 busy (read-only)
 ``0x02``   DROP_COUNT  rw      0        [15:0] dropped symbols, saturating at 0xFFFF, any write clears it
 ``0x04``   NTONES0     rw      0        [10:0] loaded tones of copy 0
 ``0x05``   NTONES1     rw      0        [10:0] loaded tones of copy 1
@@ -166,7 +169,8 @@ ring and demapper on ``tab_bs``                the demapper has the macro, the r
 ring and reader on ``tab_to``                  the reader has the macro, the ring access takes the next cycle
                                                in which no position is issued
 ring write to a copy in use, or to a copy      refused with an error and nothing written, when the copy is in
-that becomes in use while the write waits      use in the cycle the write would take effect
+that becomes in use while the write waits      use in the cycle that ends with the write's edge (c+4 for a
+                                               register, the grant cycle g for a table entry)
 ring write to the shadow copy                  taken, and used from the next symbol that swaps to that copy
 swap on consecutive symbols                    each symbol is demapped and read with its own copy, since each
                                                bank keeps the copy it was written with; both copies are then
@@ -176,11 +180,13 @@ a swap on a dropped symbol                     takes effect for the writer, the 
 a second request while one is executing        answered at once with an error in its own slot
 a request during either reset                  core reset: error response in its own slot; ring reset: the
                                                slot is lost
-a core reset while a request executes          the request gets an error response, but a response
-                                               that the ring half has already captured can go out
-                                               as captured (Response timing)
-a ring reset while a request executes          execution is cancelled, the core registers and tables are not
-                                               changed by it, and no response is sent
+a core reset while a request executes          the request gets an error response, unless the ring half
+                                               has captured the response and sees the reset too late to
+                                               change it (Response timing)
+a ring reset while a request executes          a request whose register or table access has not been made
+                                               when the core half sees the ring reset is cancelled and
+                                               changes nothing, an access already made stands, and no
+                                               response is sent either way (Response timing)
 two sticky status events in one cycle          both bits are set
 status event and write-1-to-clear in a cycle   the bit stays set
 =============================================  ==============================================================
@@ -197,9 +203,10 @@ step                 edge
 ===================  ==========================================================================
 core half acts       from ``clk`` edge c+4 (``req`` through two synchronizer stages at c and c+1,
                      request captured at c+2, then the two-cycle wait)
-register access      the register is written at ``clk`` edge c+5, and ``ack`` rises at c+6
-table access         the access takes the first cycle g from cycle c+4 on in which its macro is
-                     free, and ``ack`` rises at ``clk`` edge g+4
+register access      made in cycle c+4: a read returns the register's value of cycle c+4, a write
+                     takes effect at ``clk`` edge c+5, and ``ack`` rises at c+6
+table access         granted in the first cycle g from cycle c+4 on in which its macro is free, a
+                     write takes effect at ``clk`` edge g+1, and ``ack`` rises at g+4
 response ready       at ring edge f+6 (``ack`` through two synchronizer stages at f and f+1,
                      response captured at f+2, then the three-edge wait)
 response sent        in the outgoing slot of the first ring edge from f+6 on whose incoming slot

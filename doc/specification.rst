@@ -483,7 +483,9 @@ Ring access to the tables
 The ring reads and writes single 16-bit table entries. A ``tab_bs`` access takes a cycle in which
 the demapper makes no table read, and a ``tab_to`` access one in which the reader issues no
 position. Table entries are written with the macro's bit mask, so the other three entries of the
-word are kept. The copy in use is checked in the cycle in which the write would take effect.
+word are kept. The copy in use is checked in the cycle that ends with the write's edge, which is
+cycle c+4 for a register and the grant cycle g for a table entry (Basslet-DEINT interface, Response
+timing).
 
 While the datapath is enabled, a copy is in use if it is ``wcopy`` or the copy of a busy bank. A
 write to a ``tab_bs`` or ``tab_to`` entry, or to NTONES or NBITS, of a copy in use is refused with
