@@ -88,8 +88,9 @@ pass unchanged. A request to node 1 is taken off the ring as follows.
 * If the node is idle and the core is out of reset, the request is taken and its slot goes on
   empty. The request executes in the core domain. Its response goes out in the first empty slot
   that arrives once it is ready.
-* If the node is busy, or the core is in reset, the request is answered at once in its own slot
-  with an error response. The node is busy from the ring edge that takes a request up to the ring
+* If the node is busy, or it sees the core in reset (from the second ring edge after the reset is
+  sampled, Response timing), the request is answered at once in its own slot with an error
+  response. The node is busy from the ring edge that takes a request up to the ring
   edge that sends its response, and it takes a request again from the ring edge after that.
 
 A response carries the node number 1, the request's sequence bit, write flag and address, the error
@@ -178,8 +179,10 @@ swap on consecutive symbols                    each symbol is demapped and read 
 a swap on a dropped symbol                     takes effect for the writer, the symbol's fill uses the new
                                                copy's NBITS
 a second request while one is executing        answered at once with an error in its own slot
-a request during either reset                  core reset: error response in its own slot; ring reset: the
-                                               slot is lost
+a request during either reset                  core reset: error response in its own slot from ring edge
+                                               j+2 on, and one error response in the first empty slot
+                                               from j+3 on for a request taken at j or j+1 (Response
+                                               timing); ring reset: the slot is lost
 a core reset while a request executes          the request gets an error response, unless the ring half
                                                has captured the response and sees the reset too late to
                                                change it (Response timing)
@@ -229,7 +232,8 @@ cycles that it waits.
 The ring half sees a core reset through its synchronizer. Let j be the first ring edge that
 samples ``rst_n`` low. A request to node 1 in the incoming slot of ring edge j+2 or later is
 answered in its own slot with an error, and one sampled at j or j+1 is still taken if the node is
-idle. A taken request whose response has not been captured (``req`` still high) ends at ring edge
+idle, because the ring half reads the reset only through its synchronizer. A taken request whose
+response has not been captured (``req`` still high) ends at ring edge
 j+2, and its error response goes out in the first empty slot from ring edge j+3 on. Once the
 response is captured, a core reset that the ring half sees before the ring edge E that sends the
 response turns it into an error, and a later one leaves it as captured: the response is an error
@@ -240,7 +244,8 @@ before the reset.
 The core half sees a ring reset through its synchronizer. Let i be the first ``clk`` edge that
 samples ``ring_rst_n`` low. From cycle i+1 on (cycle n starts at ``clk`` edge n) the core half
 makes no register or table access, and its handshake is cleared at ``clk`` edge i+2. An access
-made in cycle i or earlier stands. So a register access is cancelled if i is c+3 or earlier and
+made in cycle i or earlier stands, since the core half reads the ring reset only through its
+synchronizer, so that every access is either made or not at a ``clk`` edge. So a register access is cancelled if i is c+3 or earlier and
 stands if i is c+4 or later, and a table access granted in cycle g stands if g is i or earlier and
 is cancelled otherwise. No response is sent either way, since the ring half is in reset.
 

@@ -513,6 +513,8 @@ FEQ and pass-through inputs      ignored during reset                   taken
 LDPC and pass-through valid      low during reset                       as usual
 ring slots                       pass through, requests to this node    ``ring_out_valid`` low, slots
                                  get an error response in their slot    lost
+                                 (two ring edges after the reset is
+                                 sampled, Ring-to-core crossing)
 a request being executed         error response, but one already        cancelled if its access is not yet
                                  captured can go out unchanged          made, no response
 ===============================  =====================================  =====================================
@@ -542,7 +544,11 @@ two synchronizers are not reset, so each follows the other reset while its own d
 too, and every decision of a half at one edge sees the same value.
 
 When the ring half sees the core reset, it refuses requests in their own slots, and a request that
-it has taken and whose response it has not yet captured ends with an error response. When the core
+it has taken and whose response it has not yet captured ends with an error response. A request
+that arrives in the two ring cycles in which the reset is still passing the synchronizer is
+therefore taken and then gets one error response in a later empty slot. Reading ``rst_n`` directly
+would answer it in its own slot, but the node's registers could then see the reset at different
+edges, and lose the request, answer it twice or put a stray request on the ring. When the core
 half sees the ring reset, it masks the command from that ``clk`` cycle on, so an access that has not
 been made is cancelled, clears its handshake at the next ``clk`` edge, and captures no new request
 until the reset is over. An access already made stands, and no response is sent, since the ring
