@@ -49,6 +49,33 @@ build/synth/$(DESIGN).v: build/stamps/synth | build/kit/macros.txt
 	@grep -E "cells$$|Chip area" build/synth/cells.rpt
 synth: build/synth/$(DESIGN).v
 
+# Reset crossings of the synthesized netlist
+.PHONY: reset-paths reset-paths-fault
+reset-paths: build/synth/$(DESIGN).v
+	python3 scripts/reset_paths build/synth/$(DESIGN).v
+
+# The reset check must fail on a copy of the RTL whose ring node takes a request on an
+# asynchronous copy of the core reset. flow/synth.tcl writes build/synth under its working
+# folder, so it runs in the fault folder with links to the flow and the run-time kit.
+RESET_FAULT := build/faults/reset_paths
+reset-paths-fault: tests/faults/async_take.sed | build/kit/macros.txt
+	rm -rf $(RESET_FAULT)
+	mkdir -p $(RESET_FAULT)/rtl $(RESET_FAULT)/build/synth
+	cp $(RTL_FILES) $(RESET_FAULT)/rtl
+	sed -f tests/faults/async_take.sed rtl/basslet_ring_node.sv > $(RESET_FAULT)/rtl/basslet_ring_node.sv
+	grep -q "core_running && core_in_reset_n;" $(RESET_FAULT)/rtl/basslet_ring_node.sv
+	ln -s $(abspath flow) $(RESET_FAULT)/flow
+	ln -s $(abspath build/kit) $(RESET_FAULT)/build/kit
+	cd $(RESET_FAULT) && RTL_FILES="$(addprefix rtl/,$(notdir $(RTL_FILES)))" $(YOSYS) -q -l build/synth/synth.log -c flow/synth.tcl
+	@if python3 scripts/reset_paths $(RESET_FAULT)/build/synth/$(DESIGN).v > $(RESET_FAULT)/check.log 2>&1; then \
+	  cat $(RESET_FAULT)/check.log; echo "scripts/reset_paths passed the async_take fault"; exit 1; \
+	fi
+	@grep "^FAIL" $(RESET_FAULT)/check.log
+	@grep -Eq "^FAIL rst_n into ring_clk flop [^ ]*req_reg pin D: rst_n > u_ring_node\.[^ ]+_reg \(" $(RESET_FAULT)/check.log || \
+	  { echo "async_take did not fail on the ring node's req"; exit 1; }
+	@tail -n 1 $(RESET_FAULT)/check.log
+	@echo "scripts/reset_paths rejects async_take as it should"
+
 # Floorplan, with the scan flops
 build/stamps/floorplan: build/synth/$(DESIGN).v flow/floorplan.tcl $(COMMON) build/stamps/setup FORCE
 	$(stamp)
@@ -253,6 +280,7 @@ OWN_CHECKS := \
   "floorplan targets on the final layout|CHECK_DB=build/final/$(DESIGN).odb $(OPENROAD_RUN) scripts/check_floorplan.tcl" \
   "scan shift through every chain|python3 scripts/scan_shift build/final/$(DESIGN).v --chains build/scan/chains.json" \
   "four-state run of the final netlist|python3 scripts/four_state build/final/$(DESIGN).v --cells liberty" \
+  "reset crossings of the synthesized netlist|python3 scripts/reset_paths build/synth/$(DESIGN).v" \
   "tone-order latency|python3 scripts/latency" \
   "tone-order latency on the final netlist|python3 scripts/latency --netlist build/final/$(DESIGN).v" \
   "throughput on the final netlist|python3 scripts/netlist_throughput build/final/$(DESIGN).v" \
