@@ -129,6 +129,7 @@ sign-off command's twelve runs.
 | `timing-sim` | the bench's workload case on the final netlist with the routed delays in Icarus, at slow and at fast, and two copies with a pass-through flop made late that must fail (`scripts/timing_sim`). Takes hours, not run by CI |
 | `check_floorplan` | utilization, outline, keep-outs, pin sides, macro rows and orientations, layers |
 | `ci-flow` | the flow through placement, the early sign-off and the floorplan check |
+| `reset-paths`, `reset-paths-fault` | the reset crossings of build/synth's netlist (`scripts/reset_paths`), and the same check on a synthesized copy of the RTL whose ring node takes a request on an asynchronous copy of the core reset (tests/faults/async_take.sed), which passes only if the check fails |
 | `cases` | rewrites tests/cases from the reference model |
 
 An ECO round may also read sign-off's own extraction of the same database:
@@ -143,6 +144,7 @@ input under tests/own or tests/faults:
 | utilization, outline, pin sides, macro rows on the final layout | `scripts/check_floorplan.tcl` |
 | scan shift through every chain of the final netlist | `scripts/scan_shift` |
 | four-state Icarus run: no unknown control output after reset | `scripts/four_state` |
+| reset crossings of the synthesized netlist: no `ring_clk` register takes `rst_n` through logic, nor does a `clk` register or SRAM pin that `ring_rst_n` does not clear take `ring_rst_n` | `scripts/reset_paths` |
 | 6-cycle latency from the `tab_to` address to the packer input, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` |
 | workload run of the bench on the final netlist: BENCH PASS and at most 2,083 cycles a symbol | `scripts/netlist_throughput` |
 | nothing on TopMetal2; SRAM clock lead 0.9 to 1.2 ns at slow | `scripts/check_layout` |
@@ -157,6 +159,22 @@ read the bench's assertions or the array parameters of the model's package, so t
 simulate copies of both under build/own, and tests/own/bench_port_rules.sv checks the rules of
 the assertions. On route-10's netlist the latency run took 6 to 9 minutes and the workload run 15
 to 17, depending on the load of the machine.
+
+`scripts/reset_paths` reads the netlist through Yosys and takes the role of every pin (clock,
+clear or preset, next state, clock-gate enable) from the kit's typical Liberty and the SRAM's
+Liberty. With `test_mode` and `scan_en` held low, it follows each reset forward through the logic
+cells, and every flop whose clear or preset the walk reaches, through buffers or through logic,
+adds its outputs to the walk. The walk stops at the data, enable and clock pins of flops and clock
+gates and at the SRAM inputs. A `ring_clk` endpoint of `rst_n` fails, and so does a `clk` endpoint
+of `ring_rst_n` unless the ring reset also clears that flop. Two endpoints are allowed in the
+other domain: a synchronizer's first stage (the flow's `*stage1*`) that the reset reaches through
+buffers alone and that feeds only flops of its own clock, and the second stage of a reset
+synchronizer. The check also fails when it meets a cell that its Liberty does not describe, or
+when a reset has no synchronizer in its own domain. On a netlist synthesized from the RTL of
+`a7b01cd`, before the crossing read each reset through a level synchronizer, it names 78 ring
+node flops behind the core reset's asynchronous copy and 90 `clk` pins behind the ring reset,
+among them the enables of eight register clock gates and A_MEN, A_REN and A_WEN of both table
+SRAMs.
 
 Three scripts read power rather than check it: `scripts/power_estimate.tcl` repeats sign-off's
 power calculation on any stage's database with the workload's activity, `scripts/clock_levels.tcl`
