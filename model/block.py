@@ -39,10 +39,12 @@ NO_DATA = 8
 LAND_EARLY = 4
 LAND_LATE_FAST = 25
 LAND_LATE_SLOW = 104
-# A register access marked exact lands at this clk edge after the ring edge that takes it, as the
+# An access marked exact lands at this clk edge after the ring edge that takes it, as the
 # interface's response timing gives (register loaded at the fifth clk edge after the first one
-# that follows the ring edge)
+# that follows the ring edge), or at the first later edge that ends a free cycle of its table
 LAND_EXACT = 6
+# Ring edges from the first one after ack rises until the response is ready
+RESPONSE_READY = 6
 # Ring cycles from the landing until the node is idle again
 IDLE_AFTER_LAND = 10
 # A request within this many ring edges of a taken one certainly finds the node busy
@@ -75,7 +77,7 @@ class Stimulus:
 
 class Transaction:
     __slots__ = ('line', 'edge', 'write', 'addr', 'data', 'seq', 'kind', 'early', 'late',
-                 'landed', 'response', 'open', 'idle_ring', 'label')
+                 'landed', 'response', 'open', 'idle_ring', 'label', 'exact', 'ready', 'sent')
 
     def __init__(self, line, word, meta):
         self.line = line
@@ -95,11 +97,15 @@ class Transaction:
         clk = 5 * self.edge + 1
         self.early = clk + LAND_EARLY
         self.late = clk + (LAND_LATE_SLOW if meta.get('slow', True) else LAND_LATE_FAST)
-        if meta.get('exact') and self.kind == 'reg':
+        self.exact = bool(meta.get('exact'))
+        if self.exact:
             self.early = self.late = clk + LAND_EXACT
         self.landed = None
         self.response = None
         self.idle_ring = None
+        # exact accesses only: first ring edge after ack rises, and the edge that sends the response
+        self.ready = None
+        self.sent = None
 
     def slot(self, error, data):
         word = (1 << 39) | (1 << 35) | (self.seq << 34) | (self.write << 33)
@@ -163,6 +169,7 @@ class Block:
         self.reset_registers()
         self.clear_datapath()
         self.transaction = None
+        self.orphan = None
         self.node_idle_ring = 0
         self.answer_until = -1
         self.core_answer = None
@@ -178,6 +185,7 @@ class Block:
         self.nbits = [0, 0]
         self.cw_len = 0
         self.cw_short = 0
+        self.cycle_drops = {}
 
     def clear_datapath(self):
         self.wcopy = self.start_copy
@@ -274,24 +282,53 @@ class Block:
 
     def core_reset(self, c):
         t = self.transaction
+        # An exact access whose edge comes just before the fall is still made
+        if t is not None and t.exact and t.landed is None and not t.open and self.land_now(t, c):
+            self.execute(t, c)
         if t is not None and self.open_hit_now(t, c):
             self.open_hit(t, c, OPEN, self.core_release_ring(c) + 8)
         elif t is not None and not self.complete(t, c):
-            release = self.core_release_ring(c)
-            if t.landed is None:
-                self.answer(t, 1, 0, self.ring_edge_after(c) + 2, release + 8)
-                self.answer_until = release + 8
-                self.core_answer = (t, self.ring_edge_after(c))
-                self.log(c, 'core reset answers %s with an error' % t.label)
-            else:
-                raise ModelError('core reset at cycle %d falls inside the transfer of %s (%s variant)'
-                                 % (c, t.label, self.variant))
+            self.core_hits(t, c)
         self.transaction = None
+        self.orphan = None
         kept = {addr for addr in self.unknown_regs if addr in self.open_regs(t, c)}
         self.unknown_regs = kept
         self.reset_registers()
         self.clear_datapath()
         self.log(c, 'core reset')
+
+    def core_hits(self, t, c):
+        # The node sees the reset two ring edges after j, the first one that samples rst_n low.
+        # A request whose response is not captured by then ends at j+2, and a captured one turns
+        # into an error if the node sees the reset before the edge that sends it.
+        release = self.core_release_ring(c)
+        seen = self.ring_edge_after(c)
+        if t.landed is not None and not t.exact:
+            raise ModelError('core reset at cycle %d falls inside the transfer of %s (%s variant)'
+                             % (c, t.label, self.variant))
+        if t.landed is None or seen <= t.ready:
+            self.end_with_error(t, seen, release)
+            self.log(c, 'core reset answers %s with an error' % t.label)
+        else:
+            if seen <= t.sent - 3:
+                flags, word, key, _ = t.response
+                self.result.responses.remove(t.response)
+                t.response = (flags & ~NO_DATA, t.slot(1, 0), key, t)
+                self.result.responses.append(t.response)
+                self.log(c, 'core reset turns the captured response to %s into an error' % t.label)
+            else:
+                self.log(c, 'core reset leaves the captured response to %s as it is' % t.label)
+            if t.sent >= seen:
+                self.core_answer = (t, t.sent - 1)
+            self.answer_until = max(self.answer_until, release + 8)
+
+    def end_with_error(self, t, seen, release):
+        if t.response is not None:
+            self.result.responses.remove(t.response)
+        sent = self.first_empty(seen + 3)
+        self.answer(t, 1, 0, sent, release + 8)
+        self.answer_until = release + 8
+        self.core_answer = (t, sent - 1)
 
     def open_regs(self, t, c):
         if t is not None and t.open and t.kind == 'reg' and t.write:
@@ -309,15 +346,20 @@ class Block:
                 raise ModelError('ring reset at cycle %d races the answer to %s' % (c, answered.label))
             self.core_answer = None
             self.answer_until = -1
+        # The core half sees the reset from clk edge c+1 on and makes no access after cycle c+1
         t = self.transaction
         if t is not None and self.open_hit_now(t, c):
             self.open_hit(t, c, MAYBE_MISSING, 0)
         elif t is not None and not self.complete(t, c):
             if t.landed is None:
-                self.log(c, 'ring reset cancels %s' % t.label)
-            else:
+                self.orphan = (t, c + 2)
+                self.log(c, 'ring reset cancels %s unless it lands by edge %d' % (t.label, c + 2))
+            elif not t.exact:
                 raise ModelError('ring reset at cycle %d falls inside the transfer of %s (%s variant)'
                                  % (c, t.label, self.variant))
+            elif t.sent >= line:
+                self.result.responses.remove(t.response)
+                self.log(c, 'ring reset drops the response to %s' % t.label)
         self.transaction = None
         self.node_idle_ring = 0
         self.log(c, 'ring reset')
@@ -363,14 +405,35 @@ class Block:
         # first ring edge after clk line c is applied
         return (10 * c + 6 - 23) // 50 + 1
 
+    @staticmethod
+    def ring_edge_after_edge(n):
+        # first ring edge after clk edge n
+        return (10 * n + 5 - 23) // 50 + 1
+
+    def first_empty(self, edge):
+        while edge - 1 in self.stim.slots:
+            edge += 1
+        return edge
+
     def core_seen_in_reset(self, edge):
+        # The node acts at ring edge e on rst_n as sampled at edge e-2 (clk line 5e-9). A release
+        # shortly before that is left open.
         rst = self.stim.rst
-        hi = min(self.stim.n - 1, 5 * edge + 1)
-        if any(rst[n] == 0 for n in range(max(0, 5 * edge - 9), hi + 1)):
+        sample = 5 * edge - 9
+        if 5 * edge - 24 < 0:
+            return 'maybe'
+        if rst[sample] == 0:
             return 'yes'
-        if 5 * edge - 24 < 0 or any(rst[n] == 0 for n in range(5 * edge - 24, hi + 1)):
+        if any(rst[n] == 0 for n in range(5 * edge - 24, sample)):
             return 'maybe'
         return 'no'
+
+    def core_fall_sampled(self, edge):
+        # j, when the first ring edge that samples rst_n low is edge-1 or edge
+        for j in (edge - 1, edge):
+            if 5 * j + 1 < self.stim.n and self.stim.rst[5 * j + 1] == 0:
+                return j
+        return None
 
     def ring_in_reset(self, edge):
         if edge < 3:
@@ -419,6 +482,13 @@ class Block:
                              % (t.label, line, self.transaction.label))
         self.transaction = t
         self.log(5 * edge + 1, '%s taken in ring line %d' % (t.label, line))
+        fall = self.core_fall_sampled(edge)
+        if fall is not None:
+            # The core half is already in reset, so the request ends at fall+2 without an access
+            t.landed = -1
+            self.end_with_error(t, fall, self.core_release_ring(5 * fall + 1))
+            self.transaction = None
+            self.log(5 * edge + 1, '%s ended by a core reset first sampled at ring edge %d' % (t.label, fall))
 
     @staticmethod
     def is_request(word):
@@ -436,6 +506,14 @@ class Block:
 
     def land_now(self, t, e):
         beats = self.stim.beats
+        if t.exact:
+            if e < t.early:
+                return False
+            if t.kind == 'bs':
+                return not (self.enable and beats.get(e - 2) is not None)
+            if t.kind == 'to':
+                return e - 1 not in self.position_issues
+            return True
         if self.variant == 'early':
             if e < t.early:
                 return False
@@ -453,7 +531,7 @@ class Block:
             return e - 1 not in issues and e - 2 not in issues and e - 3 not in issues
         return True
 
-    def execute(self, t, e):
+    def execute(self, t, e, respond=True):
         addr = t.addr
         error = 0
         data = t.data
@@ -491,9 +569,31 @@ class Block:
         else:
             error = 1
         t.landed = e
+        if not respond:
+            self.log(e, '%s lands without a response: %s' % (t.label, 'error' if error else 'good'))
+            return
         ring = (e + 4) // 5
-        self.answer(t, error, data, ring + 6, ring + IDLE_AFTER_LAND)
+        key = ring + 6
+        if t.exact:
+            # ack rises at clk edge e+1 after a register access, g+4 = e+3 after a table grant
+            t.ready = self.ring_edge_after_edge(e + 1 if t.kind == 'reg' else e + 3)
+            t.sent = key = self.first_empty(t.ready + RESPONSE_READY)
+        self.answer(t, error, data, key, ring + IDLE_AFTER_LAND)
         self.log(e, '%s lands: %s' % (t.label, 'error' if error else 'good'))
+
+    def orphan_access(self, c):
+        # An access whose node went into ring reset stands if it is made by the edge the reset
+        # allows, and gets no response either way.
+        t, last = self.orphan
+        if c > last:
+            self.orphan = None
+            self.log(c, '%s cancelled by the ring reset' % t.label)
+        elif self.land_now(t, c):
+            if not t.exact:
+                raise ModelError('ring reset races the access of %s at edge %d (%s variant)'
+                                 % (t.label, c, self.variant))
+            self.orphan = None
+            self.execute(t, c, respond=False)
 
     def read_register(self, addr):
         if addr == CTRL:
@@ -530,7 +630,7 @@ class Block:
         elif addr == STATUS:
             self.sticky &= ~(data & 0xF)
         elif addr == DROP_COUNT:
-            self.drop_count = 0
+            self.drop_count = self.cycle_drops.get(e - 1, 0)
         elif addr in (NTONES0, NTONES1):
             self.ntones[addr & 1] = data & 0x7FF
         elif addr in (NBITS0, NBITS1):
@@ -548,6 +648,8 @@ class Block:
         t = self.transaction
         if t is not None and t.landed is None and self.land_now(t, c):
             self.execute(t, c)
+        if self.orphan is not None:
+            self.orphan_access(c)
 
         out = self.outfifo
         if out:
@@ -766,6 +868,7 @@ class Block:
         if start:
             if swap:
                 self.wcopy ^= 1
+            cut = self.wbank if self.wstate == OPEN_SYMBOL else None
             if self.wstate == OPEN_SYMBOL:
                 self.drop(c, SHORT, self.wsymcopy, self.wbank, events)
             if pair != 0:
@@ -774,6 +877,8 @@ class Block:
                 self.drop(c, OVERRUN, self.wcopy, None, events)
             else:
                 bank = 1 if self.busy[0] else 0
+                if cut is not None:
+                    self.log(c, 'start beat drops the open symbol of bank %d and opens bank %d' % (cut, bank))
                 self.wstate = OPEN_SYMBOL
                 self.wbank = bank
                 self.wsymcopy = self.wcopy
@@ -814,6 +919,7 @@ class Block:
         bits = self.nbits[copy]
         events.append(Entry(True, None, copy, bits, None))
         self.drop_count = min(0xFFFF, self.drop_count + 1)
+        self.cycle_drops[c] = self.cycle_drops.get(c, 0) + 1
         self.sticky |= kind
         self.wstate = DROPPED
         self.log(c, 'symbol dropped (%s), fill of %d LLRs with copy %d'
