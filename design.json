@@ -61,9 +61,9 @@
       "+case=gaps",
       "+case=ring,reset_sweep",
       "+case=backpressure",
-      "+case=drops,double_drop",
-      "+case=core_reset",
-      "+case=ring_reset,both_resets",
+      "+case=drops,double_drop,short_cut,drop_count",
+      "+case=core_reset,core_reset_fall",
+      "+case=ring_reset,both_resets,ring_reset_access",
       "+case=swaps",
       "+case=random",
       "+case=constellations",

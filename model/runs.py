@@ -4,7 +4,7 @@ import heapq
 import random
 
 from block import (CTRL, CW_LEN, CW_SHORT, DROP_COUNT, ID, NBITS0, NBITS1, NTONES0, NTONES1,
-                   STATUS)
+                   STATUS, Block)
 from demap import bit_distances, constellation, grid_bits, signed12, tone_llrs
 from stimulus import Builder, entry, table_bits, tone_source
 from farend import FarEnd
@@ -457,6 +457,138 @@ def double_drop(branches):
     last = b.symbol(cycle, swap=True, tones=source)
     last = b.symbol(last + 1, tones=source)
     flush(b, last + 60, 1)
+    return b
+
+
+def short_cut(branches):
+    """A symbol cut short by the next feq_sym_start while the other bank is being read: the new
+    symbol takes the bank that the short one frees. Then the same with bank 1 free, where the
+    new symbol takes the freed bank 0."""
+    b = Builder('short_cut', 1919, branches)
+    b.flags = 2
+    rng = b.rng
+    tones = rng.sample(range(2048), 64)
+    entries = {tone: entry(12, rng.randrange(10, 15), rng.randrange(96, 256)) for tone in tones}
+    positions = [tones[rng.randrange(len(tones))] for _ in range(1365)]
+    b.prologue()
+    b.codeword(120, 0)
+    b.load_copy(0, positions, entries)
+    line = b.enable(start_copy=0)
+    source = tone_source(rng, entries)
+
+    # A fills bank 0 and is read out for about 1,400 cycles. B opens in bank 1 and is cut after
+    # 100 beats by C, which must open in bank 1 although bank 0 is still busy.
+    first = b.clk_of(line) + 200
+    last = b.symbol(first, tones=source)
+    for k in range(100):
+        b.beat(last + 1 + k, k, start=k == 0, data=list(source(2 * k)) + list(source(2 * k + 1)))
+    cut = last + 101
+    last = b.symbol(cut, tones=source)
+    b.situations.append('start beat drops the open symbol of bank 1 and opens bank 1')
+    b.read(STATUS, at=b.ring_of(cut + 200))
+    b.read(DROP_COUNT)
+
+    # Both banks free again: A' opens in bank 0 and is cut by C', which must open in bank 0
+    cut = last + 5000
+    for k in range(200):
+        b.beat(cut - 200 + k, k, start=k == 0, data=list(source(2 * k)) + list(source(2 * k + 1)))
+    last = b.symbol(cut, tones=source)
+    b.situations.append('start beat drops the open symbol of bank 0 and opens bank 0')
+    b.read(STATUS, at=b.ring_of(cut + 200))
+    b.read(DROP_COUNT)
+
+    # The reader still has the fill of A' and all of C' ahead of the last fills
+    flush(b, last + 2800, 1)
+    return b
+
+
+def drop_count(branches):
+    """A start beat with pair index 5 while a symbol is open drops both at one edge. A write to
+    DROP_COUNT lands at the edge at which both drops count, one edge later and two edges later."""
+    b = Builder('drop_count', 1616, branches)
+    b.prologue()
+    b.codeword(12, 0)
+    b.write(NBITS0, 24)
+    line = b.enable(start_copy=0)
+    b.wait_ring(line + 40)
+    for later in (0, 1, 2):
+        line = b.ring_free
+        # exact: the register is written at clk edge 5 * line + 12, and the double drop counts
+        # at the edge after the cycle of its beat
+        written = 5 * line + 12
+        double = written - 1 - later
+        for k in range(10):
+            b.beat(double - 12 + k, k, start=k == 0)
+        b.beat(double - 1, 5, start=True)
+        b.write(DROP_COUNT, 0x00A5, at=line, exact=True)
+        b.read(DROP_COUNT)
+        b.read(STATUS)
+    b.situations.append('symbol dropped (short), fill of 24 LLRs')
+    return b
+
+
+def core_reset_fall(branches):
+    """A register write in each ring cycle around the fall of rst_n, from well before the first
+    ring edge j that samples it low (answered as captured, or as an error that the node sees
+    after the capture) to j+3 (refused in its own slot), each on an idle node and read back
+    once the core is out of reset. A request sampled at j or j+1 is taken and ended at j+2."""
+    b = Builder('core_reset_fall', 1717, branches)
+    b.prologue()
+    for index, offset in enumerate(range(-8, 4)):
+        line = b.ring_free + 12
+        seen = line + 1 - offset
+        # clk lines 5j-3 to 5j+1 are first sampled at ring edge j
+        fall = 5 * seen - 3 + index % 5
+        b.write(NTONES0, 0x100 + index, at=line, exact=True, gap=1)
+        if offset in (0, 1):
+            # The bench times this response from a later clk line of the reset, two edges late,
+            # so the slots of ring edges j+3 to j+5 carry foreign traffic to give one answer
+            for k in range(3):
+                b.foreign(seen + 2 + k, (2 << 35) | ((0x0040 + k) << 16) | index)
+        b.core_reset(fall)
+        release = Block.ring_edge_after(fall + 20)
+        b.wait_ring(release + 8)
+        b.read(NTONES0)
+        b.read(ID)
+    b.situations.append('ended by a core reset first sampled at ring edge')
+    b.situations.append('core reset turns the captured response to')
+    b.situations.append('core reset leaves the captured response to')
+    return b
+
+
+def ring_reset_access(branches):
+    """A ring reset at the minimum length around the access of a register write (disabled) and
+    of a tab_bs write (enabled, the grant pushed by stray beats one cycle at a time), each
+    read back once the node is out of reset."""
+    b = Builder('ring_reset_access', 1818, branches)
+    b.prologue()
+    for index, addr in enumerate((NTONES1, CW_LEN)):
+        for offset in (0, 1, 2):
+            b.write(addr, 0x40 + 8 * index + offset)
+            line = b.write(addr, 0x3C0 + 8 * index + offset, exact=True, gap=1)
+            b.ring_reset(line + 1 + offset)
+            b.wait_ring(line + 1 + offset + 4 + 2)
+            b.read(addr)
+
+    b.codeword(24, 0)
+    b.write(NBITS0, 24)
+    line = b.enable(start_copy=0)
+    b.wait_ring(line + 40)
+    for wait in range(3, 10):
+        address = 0x4800 | (0x120 + wait)
+        b.write(address, 0x1000 + wait)
+        line = b.ring_free
+        b.write(address, 0x2000 + wait, at=line, exact=True, gap=1)
+        # the request's first clk edge is c = 5 * line + 7, and the grant is in cycle c+4+wait
+        first = 5 * line + 7
+        for n in range(wait):
+            b.beat(first + 3 + n, 100 + n)
+        b.ring_reset(line + 3)
+        b.wait_ring(line + 3 + 4 + 2)
+        b.read(address)
+    b.read(STATUS)
+    b.situations.append('ring reset cancels')
+    b.situations.append('lands without a response')
     return b
 
 
@@ -1188,9 +1320,13 @@ RUNS = [
     ('backpressure', backpressure),
     ('drops', drops),
     ('double_drop', double_drop),
+    ('short_cut', short_cut),
+    ('drop_count', drop_count),
     ('core_reset', core_reset),
+    ('core_reset_fall', core_reset_fall),
     ('ring_reset', ring_reset),
     ('both_resets', both_resets),
+    ('ring_reset_access', ring_reset_access),
     ('reset_sweep', reset_sweep),
     ('swaps', swaps),
     ('random', random_mix),
