@@ -98,6 +98,9 @@ class Transaction:
         self.early = clk + LAND_EARLY
         self.late = clk + (LAND_LATE_SLOW if meta.get('slow', True) else LAND_LATE_FAST)
         self.exact = bool(meta.get('exact'))
+        if self.exact and self.kind == 'reg' and not self.write:
+            # such a read returns the value of the cycle before its edge, which the model does not keep
+            raise ModelError('%s: an exact register read is not modelled' % self.label)
         if self.exact:
             self.early = self.late = clk + LAND_EXACT
         self.landed = None

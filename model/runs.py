@@ -541,8 +541,9 @@ def core_reset_fall(branches):
         fall = 5 * seen - 3 + index % 5
         b.write(NTONES0, 0x100 + index, at=line, exact=True, gap=1)
         if offset in (0, 1):
-            # The bench times this response from a later clk line of the reset, two edges late,
-            # so the slots of ring edges j+3 to j+5 carry foreign traffic to give one answer
+            # The testbench times the error of a request taken after the fall from a later clk
+            # line of the reset, one or two ring edges late. Foreign slots at ring edges j+3 to
+            # j+5 make both timings give the same first empty slot.
             for k in range(3):
                 b.foreign(seen + 2 + k, (2 << 35) | ((0x0040 + k) << 16) | index)
         b.core_reset(fall)
