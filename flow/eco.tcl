@@ -153,8 +153,12 @@ foreach corner {slow fast} {
     utl::error FLW 52 "the $rows worst pins of a check at $corner do not reach 5% of the largest limit"
   }
 }
+# The listing takes a pin's capacitance at the top of its Liberty range, which
+# the violation count does not, so it can hold more violators than the count
+# (route-24: u_writer.demap_word0[48] Q at 0.29946 to 0.30062 pF of 0.3,
+# listed over and not counted). Fewer means that the listing was cut short.
 set counted [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {[dict size $over_pins] != $counted} {
+if {[dict size $over_pins] < $counted} {
   utl::error FLW 51 "[dict size $over_pins] pins over their limits in the reports, $counted counted"
 }
 foreach instance [dict keys $over_drivers] {
