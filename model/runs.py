@@ -531,19 +531,21 @@ def core_reset_fall(branches):
     """A register write in each ring cycle around the fall of rst_n, from well before the first
     ring edge j that samples it low (answered as captured, or as an error that the node sees
     after the capture) to j+3 (refused in its own slot), each on an idle node and read back
-    once the core is out of reset. A request sampled at j or j+1 is taken and ended at j+2."""
+    once the core is out of reset. A request sampled at j or j+1 is taken and ended at j+2, and
+    its error goes out at j+3, or behind foreign slots at j+6. Requests at j and j+1 are then
+    repeated at each clk phase of the fall with the slot of j+3 empty."""
     b = Builder('core_reset_fall', 1717, branches)
     b.prologue()
-    for index, offset in enumerate(range(-8, 4)):
+    variants = [(offset, index % 5, offset in (0, 1)) for index, offset in enumerate(range(-8, 4))]
+    variants += [(offset, phase, False) for offset in (0, 1) for phase in range(5)]
+    for index, (offset, phase, crowded) in enumerate(variants):
         line = b.ring_free + 12
         seen = line + 1 - offset
         # clk lines 5j-3 to 5j+1 are first sampled at ring edge j
-        fall = 5 * seen - 3 + index % 5
+        fall = 5 * seen - 3 + phase
         b.write(NTONES0, 0x100 + index, at=line, exact=True, gap=1)
-        if offset in (0, 1):
-            # The testbench times the error of a request taken after the fall from a later clk
-            # line of the reset, one or two ring edges late. Foreign slots at ring edges j+3 to
-            # j+5 make both timings give the same first empty slot.
+        if crowded:
+            # foreign slots at ring edges j+3 to j+5 hold the error back to j+6
             for k in range(3):
                 b.foreign(seen + 2 + k, (2 << 35) | ((0x0040 + k) << 16) | index)
         b.core_reset(fall)
