@@ -32,6 +32,14 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # The kit's behavioural core, with each access noted for the bench's symbol-buffer checks
 model = ["tb/basslet_sram_model.sv"]
 
+# Both reset pins pulsed in test_mode with the clocks stopped at each ring edge of a
+# request, then ring_clk alone runs on in test_mode. It counts for the coverage and
+# mutants checks, but not at a release.
+[[extra_bench]]
+top = "basslet_reset_pins_tb"
+files = ["tb/basslet_macro_watch.sv", "tb/basslet_reset_pins_tb.sv"]
+plusargs = ["+last_stop=7"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
