@@ -114,6 +114,10 @@ transmitter. Three runs play two cases each, one after the other (`+case=ring,re
 `+case=drops,double_drop` and `+case=ring_reset,both_resets`), which keeps the bench within the
 sign-off command's twelve runs.
 
+A second bench, `tb/basslet_reset_pins_tb.sv`, pulses both reset pins in `test_mode` with the clocks
+stopped at each ring edge of a request and checks the ports while `ring_clk` alone runs on, and
+sign-off counts it for coverage and mutants but not at a release.
+
 | make target | what it does |
 |---|---|
 | `synth` | run-time kit copy, then flat synthesis to build/synth |
