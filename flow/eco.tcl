@@ -96,11 +96,14 @@ repair_design -slew_margin $eco_margin -cap_margin $eco_margin
 # Drivers at or near their limits get the next drive strength
 # With parasitics read from SPEF, repair_design finds the pins over their
 # limits but makes no move (route-14: 1 slew and 7 capacitance pins found,
-# nothing changed), so each driver of such a pin is upsized here. A pin within
-# 5% of its limit counts too, since the reroute that follows moves a net's
-# capacitance by a few percent: eco2-16 found no pin over, rerouted for one
-# antenna net, and left u_writer.demap_word0[45] Q at 307 fF of 300 (296 before).
-set near_limit 0.05
+# nothing changed), so each driver of such a pin is upsized here. A pin near
+# its limit counts too, since the reroute that follows moves a net's
+# capacitance: eco2-16 left u_writer.demap_word0[45] Q at 307 fF of 300 (296
+# before), and eco2-24 took u_writer.demap_word0[17] Q from 263 to 335 fF, 12%
+# inside the limit before. So a pin within 35% of its limit counts, which
+# upsizes the drivers of the long nets, and the listing is long enough to reach
+# that far.
+set near_limit 0.35
 proc stronger_master {master} {
   if {![regexp {^(.*)_(\d+)$} $master -> family strength]} { return "" }
   set best ""
@@ -114,7 +117,7 @@ proc stronger_master {master} {
 set over_pins {}
 set near_pins {}
 set over_drivers {}
-set listed 500
+set listed 20000
 foreach corner {slow fast} {
   set file $out/over_limit_$corner.rpt
   sta::redirect_file_begin $file
@@ -126,11 +129,11 @@ foreach corner {slow fast} {
   set last_slack 0.0
   foreach line [split [read $channel] \n] {
     # Each check lists its worst pins by slack. Where its last row is still
-    # nearer than 5% of the largest limit listed, a pin near its own limit may
+    # nearer than the margin to the largest limit listed, a pin near its own limit may
     # have been left out.
     if {[regexp {^max (slew|capacitance)} $line] && $rows > 0} {
       if {$last_slack < $near_limit * $largest} {
-        utl::error FLW 52 "the $rows worst pins of a check at $corner do not reach 5% of the largest limit"
+        utl::error FLW 52 "the $rows worst pins of a check at $corner do not reach [expr {round($near_limit * 100)}]% of the largest limit"
       }
       set rows 0
       set largest 0.0
@@ -150,7 +153,7 @@ foreach corner {slow fast} {
   }
   close $channel
   if {$rows > 0 && $last_slack < $near_limit * $largest} {
-    utl::error FLW 52 "the $rows worst pins of a check at $corner do not reach 5% of the largest limit"
+    utl::error FLW 52 "the $rows worst pins of a check at $corner do not reach [expr {round($near_limit * 100)}]% of the largest limit"
   }
 }
 # The listing takes a pin's capacitance at the top of its Liberty range, which
