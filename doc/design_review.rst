@@ -214,3 +214,44 @@ still work with the extra stage.
      - low
      - none in the scripts; the change is judged on the routed and ECO result before it is called a fix
      - route-22 and its ECO rounds
+
+Review of the reset crossing
+----------------------------
+
+The ring node read the core reset's asynchronous copy as data in several registers at once, and
+the core half of the crossing was cleared asynchronously by the ring reset, which reached register
+and clock-gate enables and the table macros' A_MEN and A_WEN between ``clk`` edges. Commit
+``2556fd4`` makes each half read the other domain's reset only through a two-stage level
+synchronizer, with a third guard edge after the ring half's capture, and the core half cancels at
+a ``clk`` edge. The same commit mends the writer's bank choice on a start beat that drops the open
+symbol, and the count of a beat that drops two symbols. One reviewer who had no part in the change
+read the requirements, the plan, the change and its edges, and simulated the crossing, the
+register file and both reset synchronizers in Icarus: 94 core-reset start times from before the
+take to after the response, and about 1,150 random runs of either reset and both, 200 to 350 ns
+long, in random phases of the two clocks, with ``test_mode`` high and with every synchronizer one
+edge late as in silicon. No response was lost, doubled or stray, and no access was made after a
+core reset or outside the edges stated. The reviewer's benches are not part of the repository.
+The change is covered by the bench runs named below, the reset-pins bench (both reset pins
+pulsed in ``test_mode`` at each ring edge of a request), ``scripts/reset_paths`` on the
+synthesized netlist (no register of one domain, nor an SRAM pin, takes the other domain's reset
+through logic) and sign-off's crossings check. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1
+     - ``rst_n`` falls 25 ns before ring edge j; a request in the slot of edge j+1 is taken, its own slot goes on empty, and its error response leaves at edge j+3, where the interface said that a request during a core reset is answered in its own slot
+     - medium
+     - none to the design, since only an asynchronous read of ``rst_n`` answers in the same slot, and that is the hazard the change removes; the interface and the specification state the window by edges and give the reason
+     - run ``core_reset,core_reset_fall`` (case core_reset_fall: a request sampled at each ring edge from j-8 to j+3, and requests taken at j and j+1 whose error must come at j+3)
+   * - 2
+     - ``ring_rst_n`` falls 17.6 ns before the ``clk`` edge at which a register write takes effect, and the write is made, where the interface said that a ring reset leaves the registers and tables unchanged
+     - low
+     - none to the design, since a cancel through a synchronizer always leaves such a window; the interface states it by edges (an access made in cycle i or earlier stands)
+     - run ``ring_reset,both_resets,ring_reset_access`` (case ring_reset_access: ring resets a ring cycle apart around exact register writes, and tab_bs grants from cycle i-3 to i+3, each read back)
