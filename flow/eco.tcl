@@ -164,7 +164,18 @@ set counted [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_viola
 if {[dict size $over_pins] < $counted} {
   utl::error FLW 51 "[dict size $over_pins] pins over their limits in the reports, $counted counted"
 }
+# The trunk's registers keep their size, since a diode or the trunk buffer abuts
+# each of them and a wider cell would overlap it (eco-24b: pt_out_valid_reg on
+# trunk_diode_128).
+set trunk_registers {}
+foreach bit [trunk_bits] {
+  lappend trunk_registers [[lindex $bit 3] getName] [[lindex $bit 4] getName]
+}
 foreach instance [dict keys $over_drivers] {
+  if {$instance in $trunk_registers} {
+    puts "ECO: $instance is a trunk register, left as it is"
+    continue
+  }
   set master [get_property [get_cells $instance] ref_name]
   set stronger [stronger_master $master]
   if {$stronger eq ""} {
