@@ -188,7 +188,11 @@ foreach instance [dict keys $over_drivers] {
 puts "ECO: [dict size $over_pins] pins over their limits, [dict size $near_pins] within [expr {round($near_limit * 100)}]% of them or over, [dict size $over_drivers] drivers"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $eco_margin -max_buffer_percent $max_buffer_percent
-repair_timing -hold -hold_margin $eco_margin -max_buffer_percent $max_buffer_percent
+# Hold gets a margin, since the reroute that follows moves hold slack by a few
+# picoseconds: eco2-25 repaired hold at fast, and after its reroute the FEQ input
+# feq_i1[1] into u_writer.beat_samples[13] read -3 ps.
+set eco_hold_margin 0.02
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent
 
 # Only new and resized cells move: every other cell is locked while the
 # placement is legalized.
