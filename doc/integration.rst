@@ -147,7 +147,9 @@ registers and datapath      reset, datapath disabled         kept, the datapath 
 
 The slots of the two ring cycles after ``ring_rst_n`` rises are lost as during the reset. A ring
 request in the first 4 ``ring_clk`` cycles after ``rst_n`` rises can still get an error response,
-while the core half of the crossing leaves reset.
+while the ring node's synchronizer still shows the reset, and one that arrives in the first two
+ring cycles of a core reset is taken and answered with an error in a later empty slot
+(Basslet-DEINT interface, Response timing).
 
 At start-up the chip asserts both resets with both clocks running, for at least 200 ns, and
 releases them in either order. It then waits at least 4 ``ring_clk`` cycles after the later
@@ -249,10 +251,10 @@ Every flop is a scan flop, and there are nine chains, eight in the core domain a
 domain. No chain mixes domains, so the chains need no lockup latch.
 
 ======  ============  =====================  ==============  ===============
-chain   clock         flops (final-23)       input           output
+chain   clock         flops (final-26)       input           output
 ======  ============  =====================  ==============  ===============
 0 to 7  ``clk``       673, chains 2, 6 672   ``scan_in[n]``  ``scan_out[n]``
-8       ``ring_clk``  104                    ``scan_in[8]``  ``scan_out[8]``
+8       ``ring_clk``  105                    ``scan_in[8]``  ``scan_out[8]``
 ======  ============  =====================  ==============  ===============
 
 The scan stage (flow/scan.tcl) stitches the chains after placement. The flops of each domain are
@@ -268,7 +270,7 @@ their synchronizers. To shift, the chip sets ``scan_en`` and ``test_mode`` high,
 and ``ring_rst_n`` high, and runs both clocks at 20 MHz from their own pins. The chains shift from
 ``scan_in[n]`` to ``scan_out[n]`` on the rising edge of their clock: chains 0 to 7 on ``clk``, chain
 8 on ``ring_clk``. ``scripts/scan_shift`` shifts a pattern through every chain of the final netlist
-and passed on final-23. The constraints cover ``func`` and ``shift`` only, so capture has no
+and passed on final-26. The constraints cover ``func`` and ``shift`` only, so capture has no
 timing mode of its own. In operation ``scan_out`` carries no meaning.
 
 After scan, both resets must be asserted before ``test_mode`` falls and the block is used again.

@@ -196,6 +196,23 @@ t113-23    4d2197c     sign-off    +0.453     0         +0.048       .         .
 signoff-8  208e89d     sign-off    +0.092     0         +0.016 fast  0         0       make signoff from an empty folder: every
                                                                                         stage equal, final-23 again; SIGNOFF PASS,
                                                                                         13.385 mW; 46,077 cells, 59.0%
+synth-24   2556fd4     synthesis   .          .         .            .         .       31,373 cells, 5,486 flops: reset crossing
+                                                                                        and writer mends
+cts-24     2556fd4     clock tree  +0.565     0         +0.052 fast  .         .       262 hold buffers
+route-24   2556fd4     detailed    +0.223     0         -0.007 fast  0         0       -0.117 ns on the global routes (lane 0);
+                                                                                        extracted, trunk 129 of 129
+eco-24     2556fd4     ECO         .          .         .            .         .       stopped: listing 6 pins over, count 5
+                                                                                        (FLW-0051)
+final-24   cc59f9b     final       +0.148     0         +0.025 fast  .         0       eco2-24 rerouted demap_word0[17] to 335 fF
+so9a       be13f2e     sign-off    +0.148     0         +0.028 fast  0         0       on final-24: FAIL electrical (340.8 fF of
+                                                                                        300 at slow), 28 passed; 13.408 mW
+eco-24b    c2dda39     ECO         .          .         .            .         .       35% margin: stopped, pt_out_valid_reg on
+                                                                                        trunk_diode_128 (DPL-0033)
+final-25   a8198c5     final       +0.195     0         -0.003 fast  .         0       117 and 18 drivers upsized; hold miss on
+                                                                                        feq_i1[1] after eco2-25's reroute
+final-26   42d0f5b     final       +0.101     0         +0.037 fast  .         0       hold repaired with 20 ps of margin
+signoff-9  42d0f5b     sign-off    +0.101     0         +0.037 fast  0         0       make signoff in a fresh clone: SIGNOFF
+                                                                                        PASS, 13.408 mW; 46,094 cells, 59.0%
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,

@@ -11,13 +11,30 @@ RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, which replace the withdrawn 2048x64 macr
 
 ![Routed layout, cells coloured by unit](runs/final.png)
 
-The picture shows the routed layout of the release 1.2 candidate (run final-23): the eight
-SRAMs in two columns, the two demapper lanes (red and blue) filling the north band, the
-symbol-buffer write registers and the reader in channel C, the packer, deinterleaver and framer in
-the spine and the south band, and filler in grey. The pass-through trunk, which runs on TopMetal1
-over the east column between its register stages at the north and south edges, is not drawn in
-this picture. `make final-picture` draws it from the final database.
-runs/units.png is the same colouring on the placed design of an earlier run (place-9).
+The picture shows the routed layout of run final-26, the present design: the eight SRAMs in two
+columns, the two demapper lanes (red and blue) filling the north band, the symbol-buffer write
+registers and the reader in channel C, the packer, deinterleaver and framer in the spine and the
+south band, and filler in grey. The pass-through trunk, which runs on TopMetal1 over the east
+column between its register stages at the north and south edges, is not drawn in this picture.
+`make final-picture` draws it from the final database. runs/units.png is the same colouring on
+the placed design of an earlier run (place-9).
+
+**Present design.** Commit `2556fd4` mends four faults of the RTL against the specification and
+the interface (runs/reset_crossing.rst). The symbol that starts on the beat that drops a short
+symbol now takes the bank that the short one frees instead of being dropped as an overrun; both
+drops of a beat that drops two symbols count in DROP_COUNT at one edge; and each half of the
+ring-to-core crossing reads the other domain's reset only through a two-stage level
+synchronizer, so that neither the ring node's registers nor the core half's register, clock-gate
+and SRAM enables see a reset between their clock edges. The interface and the specification give
+the new edges. The layout was built again from synthesis with three fixes to the ECO rounds. One
+`make signoff` in a fresh clone at `42d0f5b` (signoff-9) ended **SIGNOFF PASS** with 29 checks passed, the `power_mw` goal among them, and the project's own checks passed in the same run. The release run
+(`signoff run --release`) has not run on this design, and no release has been made of it.
+
+**Release 1.2 candidate.** Commit `208e89d` (final-23, signoff-8) brought the power on the bench
+workload from 18.3 mW to 13.4 mW at typical, within the specification's 15.5 mW, and ended
+SIGNOFF PASS from an empty build. It was never released: its RTL has the four faults that the
+present design mends. The present design keeps its power work (runs/power.rst) and draws
+13.408 mW.
 
 **Release 1.1** is commit `bfb2903`, signed off with the kit's cell Liberty (libs.ref release
 0.1.4) at every corner, in the flow and in sign-off. One `make signoff` from an empty build folder
@@ -25,21 +42,8 @@ runs/units.png is the same colouring on the placed design of an earlier run (pla
 writes) ended **SIGNOFF PASS** with 29 checks passed, and the project's own checks passed in the
 same run. The release run, `signoff run signoff/basslet_deint.toml --release` at `bfb2903` on the
 same final database (final-17), ended **SIGNOFF PASS** with 30 checks passed, and sign-off's timing
-group passes on that database with the OpenROAD platform's release 0.1.3 too. signoff/pending
-lists nothing.
-
-**Release 1.2** brings the power on the bench workload from 18.3 mW to 13.4 mW at typical,
-within the specification's 15.5 mW. Three clock-gate enables no longer open in every cycle while
-the datapath is disabled, and the clock groups below the tree are four times larger with smaller
-buffers and a drive buffer after each group driver (runs/power.rst). One `make signoff` from an
-empty build folder at `208e89d` (signoff-8) ended **SIGNOFF PASS** with 29 checks passed, the
-`power_mw` goal among them, and the project's own checks passed in the same run. Its
-final database is final-23 byte for byte, which the antenna stage of `4d2197c` had built from the
-ECO database of the earlier clean build signoff-7. On final-23 the timing group also passes with
-release 0.1.3 (t113-23), and the hand-off views read back with no negative slack (views-23). The
-release run (`signoff run --release`) and the timing simulation have not run on final-23 yet, so
-release 1.2 is not yet made. Its candidate is the commit that holds signoff-8's record in
-runs/signoff.csv.
+group passes on that database with the OpenROAD platform's release 0.1.3 too. Releases 1.0 and
+1.1 have the RTL faults that `2556fd4` mends.
 
 **Release 1.0** is commit `f531680`. It was closed and signed off with the OpenROAD platform's cell
 Liberty (release 0.1.3): one `make signoff` from an empty build folder (signoff-5) and the release
@@ -50,42 +54,42 @@ notes of both releases are in doc/release.rst, and the run records in runs/signo
 ## Targets and results
 
 Each figure names its run and, for timing, the cell Liberty release that it was timed with; the
-run records are in runs/. Sign-off's figures are those of signoff-8, the sign-off run of one
-`make signoff` from an empty build folder at `208e89d`, on final-23, the final database of the
-release 1.2 candidate, timed with the kit's libs.ref release 0.1.4 at every corner. The 0.1.3
-figures are the timing group run with `-D cell_liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib` on the
-same database (t113-23). The project's own scripts read 0.1.4 and ran in the same `make signoff`.
-The README's figures come from commit `208e89d` (signoff-8), whose flow is that of `4d2197c`
-(t113-23, views-23). Release 1.1's figures are in doc/release.rst.
+run records are in runs/. Sign-off's figures are those of signoff-9, the sign-off run of one
+`make signoff` in a fresh clone at `42d0f5b`, on final-26, the present design's final database,
+timed with the kit's libs.ref release 0.1.4 at every corner. The 0.1.3 figures are the timing
+group run with `-D cell_liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib` on the same database
+(t113-26). The project's own scripts read 0.1.4 and ran in the same `make signoff`. The README's
+figures come from commit `42d0f5b`. Release 1.1's figures are in doc/release.rst.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | signoff-8; `scripts/netlist_throughput` on final-23 |
-| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 16 cases) | signoff-8 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 20 of 20 (100%); three survivors, listed under weaknesses | signoff-8 |
-| coverage | 90% lines and branches | 100% lines, 99.18% branches | signoff-8 |
-| cells | about 30,000 (the lock allows 44,000) | 31,423 at synthesis (31,348 logic cells, 5,486 flops); 46,077 placed, with the tree, repair, hold and SRAM pin buffers | signoff-8 |
-| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen; 59.0% placed | floorplan check on final-23, signoff-8 |
-| setup, slow | met in both modes | 0.1.4: +0.092 ns in `func`, +1.574 ns in `shift`. 0.1.3: +0.453 and +1.743 ns | signoff-8; t113-23 |
-| hold | met at slow and fast | 0.1.4: +0.157 ns slow, +0.065 ns typical, +0.016 ns fast (worst over both modes). 0.1.3: +0.208, +0.111, +0.048 ns | signoff-8; t113-23 |
-| port skew | 0.5 ns (signoff's bar) | 0.142 ns with 0.1.4 and with 0.1.3 | signoff-8; t113-23 |
-| clock skew | (none given) | register arrival spread 0.274 ns at slow, 0.106 ns at fast in `clk`; 0.028 and 0.013 ns in `ring_clk` (0.1.4) | `scripts/clock_skew` on final-23 |
-| clock-pin slew | 150 ps at typical (signoff) | met: at most 97.8 ps with 0.1.4, 96.4 ps with 0.1.3 | signoff-8; t113-23 |
-| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.951 to 1.079 ns (0.1.4) | `scripts/check_layout` on final-23 |
-| slew, capacitance | the Liberty limits | met at every corner with both releases; closest 61.5 fF against 64 (`u_tab_bs` A_DOUT[48]) and 0.560 ns against 0.595 (`u_tab_bs` A_DIN[62]) at slow with 0.1.4, 61.0 fF and 0.559 ns with 0.1.3 | signoff-8; t113-23 |
-| fanout | 8 (Liberty) | met | signoff-8 |
-| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | signoff-8 |
-| trunk | 129 nets on TopMetal1 over the east column | all 129 over the east column after detailed routing | route stage of signoff-8's build |
-| equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | signoff-8 |
-| scan | shift through every chain | 9 chains (8 of 672 or 673 flops in `clk`, 1 of 104 in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-23 |
-| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (signoff-8's bench and gatesim). With routed delays (SDF, Icarus): passed on release 1.1's final-17 (tsim-17); not yet run on final-23 | signoff-8; `make timing-sim` at `4a13edb` on final-17 |
-| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-23 |
+| throughput | 2,083 cycles a symbol at 1,800 tones and 16,384 soft bits | 1,945 cycles (`bench_symbol_cycles`) on the RTL and on the final netlist (BENCH PASS in both) | signoff-9; `scripts/netlist_throughput` on final-26 |
+| bench | self-checking, cycle for cycle against the model | 16 of 16 items pass (12 runs of 19 cases), and the reset-pins bench | signoff-9 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 20 of 20 (100%) with both benches; the main bench alone catches 25 of 30, which is below the release bar; three survivors, listed under weaknesses | signoff-9 |
+| coverage | 90% lines and branches | 99.74% lines, 99.73% branches (99.7% and 99.5% by the main bench alone) | signoff-9 |
+| cells | about 30,000 (the lock allows 44,000) | 31,365 at synthesis (31,290 logic cells, 5,486 flops); 46,094 placed, with the tree, repair, hold and SRAM pin buffers | signoff-9 |
+| outline | 1.3:1, long side north-south, 52% at RTL freeze, die at most 4,948,985 um2 | 1,951.20 x 2,536.38 um die (4,948,985 um2, 1.2999), frozen; 59.0% placed | floorplan check on final-26, signoff-9 |
+| setup, slow | met in both modes | 0.1.4: +0.101 ns in `func`, +2.006 ns in `shift`. 0.1.3: +0.480 and +2.045 ns | signoff-9; t113-26 |
+| hold | met at slow and fast | 0.1.4: +0.222 ns slow, +0.117 ns typical, +0.037 ns fast (worst over both modes). 0.1.3: +0.269, +0.152, +0.063 ns | signoff-9; t113-26 |
+| port skew | 0.5 ns (signoff's bar) | 0.107 ns with 0.1.4 and with 0.1.3 | signoff-9; t113-26 |
+| clock skew | (none given) | see `build/own` of the run; not restated here | `scripts/clock_skew` on final-26 |
+| clock-pin slew | 150 ps at typical (signoff) | met: at most 102.1 ps with 0.1.4, 100.7 ps with 0.1.3 | signoff-9; t113-26 |
+| SRAM clock lead | 0.9 to 1.2 ns at slow | 1.007 to 1.066 ns (0.1.4, tree stage of the build) | `scripts/check_layout` on final-26 |
+| slew, capacitance | the Liberty limits | met at every corner with both releases; closest 53.6 fF against 64 (`u_tab_bs` A_DOUT[52]) and 0.384 ns against 0.595 (`u_tab_bs` A_DIN[35]) at slow with 0.1.4, 53.2 fF and 0.383 ns with 0.1.3 | signoff-9; t113-26 |
+| fanout | 8 (Liberty) | met | signoff-9 |
+| routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | signoff-9 |
+| trunk | 129 nets on TopMetal1 over the east column | all 129 over the east column after detailed routing | route stage of signoff-9's build |
+| equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | signoff-9 |
+| reset crossings | no register of one domain, nor an SRAM pin, takes the other domain's reset through logic | pass on the synthesized netlist; fails on that of `a7b01cd` (78 and 90 paths) | `scripts/reset_paths` |
+| scan | shift through every chain | 9 chains (8 of 672 or 673 flops in `clk`, 1 of 105 in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-26 |
+| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (signoff-9's bench and gatesim). With routed delays (SDF, Icarus): passed on release 1.1's final-17 (tsim-17); TSIM26 | signoff-9; `make timing-sim` |
+| tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-26 |
 | pass-through | exactly 2 cycles | checked every cycle by the bench | bench, all runs |
-| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.137% on VDD (1.64 mV), 0.146% on VSS (1.76 mV), at typical with 0.1.4 | signoff-8 |
-| electromigration | the technology LEF's DC limits | at most 0.382 of a limit | `scripts/em_check` on signoff-8's IR run |
-| DRC, LVS | clean | DRC clean (0 violations in all 862 rules of the kit's deck), LVS clean | signoff-8 |
-| power | at most 15.5 mW at typical on the bench workload | 13.385 mW with 0.1.4: internal 8.255, switching 5.114, leakage 0.016; clock network 5.224, sequential 4.310, combinational 3.178, macros 0.673 (release 1.1: 18.314 mW, 8.791 of it in the clock network) | signoff-8 |
-| hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written with 0.1.4 and read back clean, parasitics included; the read-back times the views with 0.1.4 at +0.092 ns setup and +0.015 ns hold at worst | `make views views-check` on final-23 (views-23) |
+| static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.136% on VDD (1.63 mV), 0.139% on VSS (1.67 mV), at typical with 0.1.4 | signoff-9 |
+| electromigration | the technology LEF's DC limits | EMFIG | `scripts/em_check` on signoff-9's IR run |
+| DRC, LVS | clean | DRC clean (0 violations in the kit's deck), LVS clean | signoff-9 |
+| power | at most 15.5 mW at typical on the bench workload | 13.408 mW with 0.1.4: internal 8.256, switching 5.136, leakage 0.016; clock network 5.271, sequential 4.308, combinational 3.155, macros 0.673 (release 1.1: 18.314 mW) | signoff-9 |
+| hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written with 0.1.4 and read back clean, parasitics included; the read-back times the views with 0.1.4 at +0.101 ns setup and +0.037 ns hold at worst | `make views views-check` on final-26 (views-26) |
 
 ## Using the repository
 
@@ -110,9 +114,10 @@ and the floorplan check, which is also shown failing on a flipped macro and a mo
 Besides comparing the ports with the model in every cycle, the bench checks every ring response
 at the ring edge of the interface's response timing, the symbol-buffer macro accesses that the
 SRAM model reports, and in run `farend` the codeword marks against a model of the far-end
-transmitter. Three runs play two cases each, one after the other (`+case=ring,reset_sweep`,
-`+case=drops,double_drop` and `+case=ring_reset,both_resets`), which keeps the bench within the
-sign-off command's twelve runs.
+transmitter. Four runs play several cases one after the other (`+case=ring,reset_sweep`,
+`+case=drops,double_drop,short_cut,drop_count`, `+case=core_reset,core_reset_fall` and
+`+case=ring_reset,both_resets,ring_reset_access`), which keeps the bench within the sign-off
+command's twelve runs.
 
 A second bench, `tb/basslet_reset_pins_tb.sv`, pulses both reset pins in `test_mode` with the clocks
 stopped at each ring edge of a request and checks the ports while `ring_clk` alone runs on, and
@@ -328,7 +333,26 @@ electrical, slack and corner checks pass, as does the timing group with release 
 One `make signoff` from an empty build folder at `208e89d` (signoff-8), whose flow is that of
 `4d2197c`, then built every stage byte for byte as before, final-23 included, and its sign-off run
 ended **SIGNOFF PASS** with 29 checks passed. The own checks passed in the same run.
-What is left for the release is the release run and the timing simulation on final-23.
+The release run and the timing simulation never ran on final-23, and release 1.2 was not made,
+since the RTL faults below were found first.
+
+**Reset crossing and writer mends.** Commit `2556fd4` mends the writer's bank choice after a
+short symbol, the count of a double drop in DROP_COUNT, and both halves of the ring-to-core
+crossing, which now read the other domain's reset through a level synchronizer
+(runs/reset_crossing.rst, doc/design_review.rst, section Review of the reset crossing). The
+reference model, four new bench cases, the bench's two response edges of the crossing, the
+reset-pins bench and `scripts/reset_paths` came with it, and the interface and the specification
+state the new edges. The layout was built again from synthesis. Three faults of the ECO rounds
+showed on the way and were fixed in flow/eco.tcl: a listing check that stopped on a pin that
+the violation count leaves out (`cc59f9b`), a reroute that took a long net 27% over its last
+figure and past its capacitance limit, now met by upsizing every driver within 35% of a limit
+(`c2dda39`, with the trunk's registers left out in `a8198c5`), and a hold miss of 3 ps that the
+last reroute left, now met by a 20 ps hold margin (`42d0f5b`). One `make signoff` in a fresh clone
+at `42d0f5b` (signoff-9) ended SIGNOFF PASS, with the own checks passing in the same run. The
+build folder was empty when that clone's first `make signoff` started at `a8198c5`; it was stopped
+in the first ECO round when the hold fault showed on final-25 (built beside it), and the run at
+`42d0f5b` reused its stages up to the route, whose inputs had not changed (their databases are
+byte for byte those of the first build, route-24). The release run has not run on final-26.
 
 The design is flat, so flat timing across a hierarchy does not arise. signoff/pending lists
 nothing.
@@ -355,8 +379,10 @@ nothing.
 - Release 1.0 (final-15) fails setup at slow in `func` by 0.183 ns when it is timed with the
   kit's cell Liberty release 0.1.4 (runs/liberty_release.rst). A chip that takes release 1.0 and
   times it with 0.1.4 sees that path fail. Releases 1.1 and 1.2 pass with both releases.
-- Hold at fast has 16 ps of margin with 0.1.4 (48 ps with 0.1.3) on final-23, on the FEQ input
-  `feq_i1[2]` into the writer's beat register (26 ps in release 1.1). Hold on the FEQ inputs is
+- Hold at fast has 37 ps of margin with 0.1.4 (63 ps with 0.1.3) on final-26. The FEQ
+  inputs into the writer's beat register were the closest paths on final-23 and final-25
+  (final-25 missed by 3 ps on `feq_i1[1]` before the ECO rounds took a hold margin); the worst
+  path of final-26 was not read for this list. Hold on the FEQ inputs is
   timed with the budget's minimum input delay of 0 ns, so any clock skew at the chip that makes
   the FEQ's data arrive earlier than that comes out of this margin.
 - In release 1.1, one gate of the reader's E6 select (an `sg13g2_a22oi_1`) drives about 760 um of
@@ -371,11 +397,26 @@ nothing.
   `di_1` address pins show it, and the bench (locked) does not watch them. It is listed, not
   answered with a test.
 - The antenna stage's jumper rewrites the guides of a net by its own rule (two GCells up to
-  Metal4 beside the gate). It has been used on one net, sb_read_address[5], and it does not
-  check that the layer two above has room before the detailed route runs.
+  Metal4 beside the gate). It has been used on one net, sb_read_address[5] of final-23, and it
+  does not check that the layer two above has room before the detailed route runs. final-26
+  needed no antenna repair after the routing stage, so the rule did not run there.
+- Mutants 15 and 29 (a lost reset of `u_ring_node.u_ack_sync.stage1` and of
+  `u_ring_node.guard_second`) show only with a reset pulse that no ring edge samples, which the
+  reset-pins bench makes in `test_mode`. That bench assumes that the node's slot rules hold with
+  `test_mode` high and `scan_en` low, which the interface does not state, and sign-off counts it
+  for mutants and coverage but not at a release, where the main bench's 25 of 30 is below the bar
+  of 26. A release of the present design therefore needs a better test in the main bench, or a
+  pending row.
+- The bench's window for a response that a core reset meets pins only its earliest edge: a ring
+  node that sent the abort's error one ring edge late would still pass. Case ring_reset_access
+  places the ring reset only a ring cycle at a time around a register write, since the bench
+  fixes the phase of the two clocks; the `tab_bs` writes move a clk cycle at a time.
+- The two level synchronizers of the crossing have no reset, so that each follows the other
+  domain's reset during its own. At power-up they are unknown until their clock has run two
+  edges with the resets asserted, which the specification's minimum reset length covers.
 - The clock gates assume the state that a reset gives, so a reset must follow scan before the
   block is used again (specification, Clocking and power).
-- Sign-off's rtl check proves 19,069 of 19,199 compare points; the other 130, lane products of the
-  demapper, rest on 20,000 random cycles (118 in release 1.1). DRC treats the SRAMs as black boxes and checks no
+- Sign-off's rtl check proves 19,078 of 19,199 compare points; the other 121, lane products of the
+  demapper, rest on 20,000 random cycles (130 on final-23, 118 in release 1.1). DRC treats the SRAMs as black boxes and checks no
   density, the release run leaves out the kit's extra DRC rules on a design of this size, and
   power leaves out glitches.
