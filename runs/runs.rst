@@ -212,7 +212,8 @@ final-25   a8198c5     final       +0.195     0         -0.003 fast  .         0
                                                                                         feq_i1[1] after eco2-25's reroute
 final-26   42d0f5b     final       +0.101     0         +0.037 fast  .         0       hold repaired with 20 ps of margin
 signoff-9  42d0f5b     sign-off    +0.101     0         +0.037 fast  0         0       make signoff in a fresh clone: SIGNOFF
-                                                                                        PASS, 13.408 mW; 46,094 cells, 59.0%
+                                                                                        PASS, 13.408 mW; 46,094 cells, 59.0%;
+                                                                                        four-state run cut off, passed alone
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,

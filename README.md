@@ -27,7 +27,9 @@ ring-to-core crossing reads the other domain's reset only through a two-stage le
 synchronizer, so that neither the ring node's registers nor the core half's register, clock-gate
 and SRAM enables see a reset between their clock edges. The interface and the specification give
 the new edges. The layout was built again from synthesis with three fixes to the ECO rounds. One
-`make signoff` in a fresh clone at `42d0f5b` (signoff-9) ended **SIGNOFF PASS** with 29 checks passed, the `power_mw` goal among them, and the project's own checks passed in the same run. The release run
+`make signoff` in a fresh clone at `42d0f5b` (signoff-9) ended **SIGNOFF PASS** with 29 checks passed, the `power_mw` goal among them. Ten of the eleven
+own checks passed in the same run; the four-state run of the final netlist was cut off by a stop
+of its simulator by hand and passed when run again on its own (Status). The release run
 (`signoff run --release`) has not run on this design, and no release has been made of it.
 
 **Release 1.2 candidate.** Commit `208e89d` (final-23, signoff-8) brought the power on the bench
@@ -72,9 +74,9 @@ figures come from commit `42d0f5b`. Release 1.1's figures are in doc/release.rst
 | setup, slow | met in both modes | 0.1.4: +0.101 ns in `func`, +2.006 ns in `shift`. 0.1.3: +0.480 and +2.045 ns | signoff-9; t113-26 |
 | hold | met at slow and fast | 0.1.4: +0.222 ns slow, +0.117 ns typical, +0.037 ns fast (worst over both modes). 0.1.3: +0.269, +0.152, +0.063 ns | signoff-9; t113-26 |
 | port skew | 0.5 ns (signoff's bar) | 0.107 ns with 0.1.4 and with 0.1.3 | signoff-9; t113-26 |
-| clock skew | (none given) | see `build/own` of the run; not restated here | `scripts/clock_skew` on final-26 |
+| clock skew | (none given) | register arrival spread 0.323 ns at slow, 0.092 ns at fast in `clk`; 0.026 and 0.012 ns in `ring_clk` (0.1.4) | `scripts/clock_skew` on final-26 |
 | clock-pin slew | 150 ps at typical (signoff) | met: at most 102.1 ps with 0.1.4, 100.7 ps with 0.1.3 | signoff-9; t113-26 |
-| SRAM clock lead | 0.9 to 1.2 ns at slow | 1.007 to 1.066 ns (0.1.4, tree stage of the build) | `scripts/check_layout` on final-26 |
+| SRAM clock lead | 0.9 to 1.2 ns at slow | 0.966 to 1.094 ns (0.1.4) | `scripts/check_layout` on final-26 |
 | slew, capacitance | the Liberty limits | met at every corner with both releases; closest 53.6 fF against 64 (`u_tab_bs` A_DOUT[52]) and 0.384 ns against 0.595 (`u_tab_bs` A_DIN[35]) at slow with 0.1.4, 53.2 fF and 0.383 ns with 0.1.3 | signoff-9; t113-26 |
 | fanout | 8 (Liberty) | met | signoff-9 |
 | routing, antennas, parasitics | no violation, no open | 0 router violations, no open net, no antenna violation, every net extracted | signoff-9 |
@@ -82,11 +84,11 @@ figures come from commit `42d0f5b`. Release 1.1's figures are in doc/release.rst
 | equivalence, structure, crossings | proved, clean | pass; the four sample LSBs are listed as unread inputs with their reason | signoff-9 |
 | reset crossings | no register of one domain, nor an SRAM pin, takes the other domain's reset through logic | pass on the synthesized netlist; fails on that of `a7b01cd` (78 and 90 paths) | `scripts/reset_paths` |
 | scan | shift through every chain | 9 chains (8 of 672 or 673 flops in `clk`, 1 of 105 in `ring_clk`) shift through on the final netlist | `scripts/scan_shift` on final-26 |
-| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (signoff-9's bench and gatesim). With routed delays (SDF, Icarus): passed on release 1.1's final-17 (tsim-17); TSIM26 | signoff-9; `make timing-sim` |
+| rebank, output timing | cycle for cycle as the reference model, sustained run with a table swap | RTL and final netlist (zero delay): every bench run, every cycle at every port (signoff-9's bench and gatesim). With routed delays (SDF, Icarus): passed on release 1.1's final-17 (tsim-17); on final-26 the two fault copies failed as they must, and the slow and fast runs were stopped unfinished when the session's time ran out, so this is not yet shown for final-26 | signoff-9; `make timing-sim` |
 | tone-order latency | 6 cycles | 6 cycles for every position and fill item of two cases, on the RTL and on the final netlist | `scripts/latency`, `scripts/latency --netlist` on final-26 |
 | pass-through | exactly 2 cycles | checked every cycle by the bench | bench, all runs |
 | static IR drop | 3% per rail, fed at the chip's TopMetal2 crossings | 0.136% on VDD (1.63 mV), 0.139% on VSS (1.67 mV), at typical with 0.1.4 | signoff-9 |
-| electromigration | the technology LEF's DC limits | EMFIG | `scripts/em_check` on signoff-9's IR run |
+| electromigration | the technology LEF's DC limits | at most 0.315 of a limit | `scripts/em_check` on signoff-9's IR run |
 | DRC, LVS | clean | DRC clean (0 violations in the kit's deck), LVS clean | signoff-9 |
 | power | at most 15.5 mW at typical on the bench workload | 13.408 mW with 0.1.4: internal 8.256, switching 5.136, leakage 0.016; clock network 5.271, sequential 4.308, combinational 3.155, macros 0.673 (release 1.1: 18.314 mW) | signoff-9 |
 | hand-off views | GDS, LEF, Liberty with the interface's pin order, netlist, SPEF, SDC | written with 0.1.4 and read back clean, parasitics included; the read-back times the views with 0.1.4 at +0.101 ns setup and +0.037 ns hold at worst | `make views views-check` on final-26 (views-26) |
@@ -207,25 +209,25 @@ FEQ, pass-through, LDPC, ring, scan) with buses kept whole. The SDC of each mode
 constraints as OpenROAD read them on the final layout, with every port budget tied to the
 register clock pin that is nearest the mean arrival at all three corners, so it needs no
 sign-off helper. The timing models and the read-back's timing use the kit's cell Liberty
-release 0.1.4. The results below are from final-23's database, written by `make views` and read
-back by `make views-check` at `4d2197c` (views-23).
+release 0.1.4. The results below are from final-26's database, written by `make views` and read
+back by `make views-check` at `42d0f5b` (views-26).
 
 | view | file under build/views | read back by | result |
 |---|---|---|---|
 | layout | basslet_deint.gds, the final stage's stream | KLayout | one top cell, basslet_deint, with the die's extent (0, 0 to 1,951.20, 2,536.38 um) and no shape on TopVia2 or TopMetal2 |
 | abstract | basslet_deint.lef | OpenROAD `read_lef` | class BLOCK of the die's size, 493 port bits each on its edge and layer, 16 VDD and 16 VSS straps on TopMetal1 at 39.6 + 120 k and 99.6 + 120 k um, obstructions on Metal1 to Metal5 and TopMetal1 and nothing on TopMetal2 |
-| timing models | basslet_deint_slow.lib, basslet_deint_typ.lib, basslet_deint_fast.lib | OpenSTA `read_liberty` | 29 pins and buses in the interface order, VDD and VSS as pg_pin, 241 setup, 237 hold and 246 clock-to-output arcs, `clk` to `ldpc_valid` 4.037, 2.477 and 1.608 ns at slow, typical and fast |
-| netlist | basslet_deint.v | OpenSTA, with the SPEF and SDC | 46,085 instances, 493 ports, linked without a warning |
-| timing | the netlist, SPEF and SDC | OpenSTA with the kit's Liberty, every corner | worst setup +0.092 ns in `func` and +1.573 ns in `shift` at slow, worst hold +0.015 ns at fast in both, no corner negative |
-| netlist with supplies | basslet_deint.pwr.v | OpenROAD, against the kit's LEF | 199,538 instances with the fill, all 399,084 supply pins on VDD or VSS |
+| timing models | basslet_deint_slow.lib, basslet_deint_typ.lib, basslet_deint_fast.lib | OpenSTA `read_liberty` | 29 pins and buses in the interface order, VDD and VSS as pg_pin, 241 setup, 237 hold and 246 clock-to-output arcs, `clk` to `ldpc_valid` 3.884, 2.385 and 1.552 ns at slow, typical and fast |
+| netlist | basslet_deint.v | OpenSTA, with the SPEF and SDC | 46,102 instances, 493 ports, linked without a warning |
+| timing | the netlist, SPEF and SDC | OpenSTA with the kit's Liberty, every corner | worst setup +0.101 ns in `func` and +2.003 ns in `shift` at slow, worst hold +0.037 ns at fast in both, no corner negative |
+| netlist with supplies | basslet_deint.pwr.v | OpenROAD, against the kit's LEF | 199,364 instances with the fill, all 398,736 supply pins on VDD or VSS |
 | parasitics | basslet_deint.slow.spef, basslet_deint.typ.spef, basslet_deint.fast.spef | OpenSTA `read_spef` | every loaded net annotated in both modes |
 | constraints | basslet_deint.func.sdc, basslet_deint.shift.sdc | OpenSTA `read_sdc` | read without a warning and `check_setup` clean in both modes |
 
 `make views-check-fault` makes a Liberty file cut off after 100,000 bytes, a copy of the GDS
 with one TopMetal2 box (tests/faults/topmetal2_shape.py) and a copy of the views whose `func` SDC
 clocks `clk` at 8 ns under build/faults, and passes only if the read-back rejects all three. In
-views-23 OpenSTA reported a `syntax error` at line 4299, KLayout one shape on TopMetal2, and the
-timing -1.908 ns of setup at slow.
+views-26 OpenSTA exited with an error on the cut Liberty file, KLayout found one shape on
+TopMetal2, and the timing read -1.899 ns of setup at slow.
 
 ## Layout of the repository
 
@@ -348,7 +350,10 @@ the violation count leaves out (`cc59f9b`), a reroute that took a long net 27% o
 figure and past its capacitance limit, now met by upsizing every driver within 35% of a limit
 (`c2dda39`, with the trunk's registers left out in `a8198c5`), and a hold miss of 3 ps that the
 last reroute left, now met by a 20 ps hold margin (`42d0f5b`). One `make signoff` in a fresh clone
-at `42d0f5b` (signoff-9) ended SIGNOFF PASS, with the own checks passing in the same run. The
+at `42d0f5b` (signoff-9) ended SIGNOFF PASS. Its own checks passed but one: the four-state
+run of the final netlist was cut off when its simulator was stopped by hand during the run (a
+stop meant for the timing simulation beside it), so `make signoff` exited with an error. The same
+script run again on the same netlist straight after passed (`four_state: PASS`). The
 build folder was empty when that clone's first `make signoff` started at `a8198c5`; it was stopped
 in the first ECO round when the hold fault showed on final-25 (built beside it), and the run at
 `42d0f5b` reused its stages up to the route, whose inputs had not changed (their databases are
