@@ -214,6 +214,9 @@ final-26   42d0f5b     final       +0.101     0         +0.037 fast  .         0
 signoff-9  42d0f5b     sign-off    +0.101     0         +0.037 fast  0         0       make signoff in a fresh clone: SIGNOFF
                                                                                         PASS, 13.408 mW; 46,094 cells, 59.0%;
                                                                                         four-state run cut off, passed alone
+t113-26    42d0f5b     sign-off    +0.480     0         +0.063 fast  .         .       --only timing on final-26 with 0.1.3: PASS
+views-26   42d0f5b     views       +0.101     0         +0.037 fast  .         .       views written and read back clean; the
+                                                                                        three faults rejected
 =========  ==========  ==========  =========  ========  ===========  ========  ======  =====================
 
 Records: `synthesis <synthesis.rst>`_, `placement <placement.rst>`_, `clock tree <clock_tree.rst>`_,
